@@ -1,0 +1,27 @@
+{
+  "top": "acq_channel",
+  "files": ["rtl/common/acq_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sync_2ff.sv", "rtl/common/sync_3ff.sv", "rtl/common/reset_sync.sv",
+            "rtl/common/sram_2p_512x32.sv", "rtl/common/sram_2p_256x16.sv", "rtl/channel/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "ch_clk", "period_ns": 8.51, "target_ns": 8.51}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "acq_tb",
+    "files": ["rtl/top/*.sv", "tb/acq_model_pkg.sv", "tb/acq_tb.sv"],
+    "instance": "dut.u_ch0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/partition.rst",
+  "model": "tb/acq_model_pkg.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/acq_channel/setup.tcl", "sdc": ["constraints/acq_channel.func.sdc"]},
+  "goal": {"figure": "bench_channel_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,27 @@
+include = "signoff/acq_top.limits.toml"
+design = "designs/acq_top.json"
+
+[files]
+synth = "build/acq_top/synth.v"
+odb = "build/acq_top/final.odb"
+gds = "build/acq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top.shift.sdc"]
+
+[[macro]]
+name = "acq_channel"
+lef = "build/acq_channel/views/acq_channel.lef"
+gds = "build/acq_channel/final.gds"
+lib = { slow = "build/acq_channel/views/acq_channel_slow.lib", typical = "build/acq_channel/views/acq_channel_typ.lib", fast = "build/acq_channel/views/acq_channel_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
