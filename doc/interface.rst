@@ -163,7 +163,7 @@ Every clock is asynchronous to every other. Each domain has one reset, asserted 
      - Resets
    * - apb
      - ``apb_rst_n``
-     - APB slave, register file, trigger router, the apb side of every bridge and FIFO status
+     - APB slave, register file, trigger router, and the apb side of every bridge
    * - channel K
      - ``apb_rst_n``, or a restart of channel K
      - partition K, and channel K's bridge side, tile FIFO write side and trigger link
@@ -178,7 +178,7 @@ No port accepts a transfer while the logic behind it is in reset. During the apb
 Channel operation
 -----------------
 
-A channel runs while its ``RUN`` bit is 1 and ``adc_stop_req[K]`` is 0. After its reset is released it clears its four banks (512 cycles), captures the committed configuration, and arms.
+A channel runs while its ``RUN`` bit is 1 and ``adc_stop_req[K]`` is 0. In the first cycle after its reset is released it captures the committed configuration. It then clears its four banks (512 cycles) and arms.
 
 Every count below advances on valid cycles only. A cycle with ``smpK_valid`` low does nothing.
 
@@ -201,7 +201,7 @@ Density tile
 
 Row ``r`` of a sample is its bits 7:2. The count of row ``r`` in column ``c`` lives in bank ``r[3:2]``, word ``4c + r[5:4]``, byte ``r[1:0]``. Counts are 8 bits and stop at 255.
 
-In every cycle the lanes that hit one row are merged into one increment. A bank then gets at most one word directly, the one holding the lowest row. Its other words enter that bank's queue of 4 entries, lowest row first. A queue issues its head in a cycle in which its bank has no direct update. A word that finds its queue full is dropped, and its hits (samples) are added to the drop counters. Hits within any 13 adjacent rows in a cycle never reach a queue. Because counts saturate, the order in which updates of one word land does not change the tile.
+In every cycle the lanes that hit one row are merged into one increment. A bank then gets at most one word directly, the one holding the lowest row. Its other words enter that bank's queue of 4 entries, lowest row first. A queue sends its head to the bank in a cycle in which its bank has no direct update. A word that finds its queue full is dropped, and its hits (samples) are added to the drop counters. Hits within any 13 adjacent rows in a cycle never reach a queue. Because counts saturate, the order in which updates of one word land does not change the tile.
 
 After ``TILE.sweeps + 1`` sweeps the queues drain, and the tile is sent and cleared. Triggers are ignored while the tile is sent and cleared. The channel then arms again.
 
@@ -241,7 +241,7 @@ Min/max sweep packet (``axis_tuser[0]`` = 0)
      - Firing lane, or 15 for a routed trigger
    * -
      - 63:52
-     - Sweep number since the channel's reset release, modulo 4096
+     - Sweep number since the channel's reset release, modulo 4096. Every sweep counts, including one whose packet was dropped, so a dropped packet shows as a gap
    * - data ``b`` (0 to 31)
      - ``16j+15:16j``
      - Record of column ``4b+j``: maximum in bits 15:8, minimum in bits 7:0
@@ -251,6 +251,9 @@ Min/max sweep packet (``axis_tuser[0]`` = 0)
    * -
      - 58:32
      - Samples that failed the mask test in the sweep
+   * -
+     - 62:59
+     - 0
    * -
      - 63
      - The packet was cut
@@ -274,7 +277,7 @@ Tile packet (``axis_tuser[0]`` = 1)
      - Sweeps in the tile, ``TILE.sweeps + 1``
    * -
      - 63:48
-     - Tile number since the channel's reset release, modulo 65536
+     - Tile number since the channel's reset release, modulo 65536. A dropped tile also counts
    * - data ``8c+k`` (0 to 1023)
      - ``8j+7:8j``
      - Count of column ``c``, row ``8k+j``
@@ -286,7 +289,7 @@ Cut packets
 
 A stop, a configuration commit that restarts the channel, or a reset can end a packet early. The packet then ends with one extra beat that has ``axis_tlast`` and ``axis_tuser[1]`` set.
 
-* When the channel cuts its own packet, for a stop or a commit, every beat still in the staging queue is discarded. A packet whose header has already entered the tile FIFO is closed with a cut beat: for a sweep it is a closing beat whose map marks every data beat that did not enter the FIFO, with the fails so far and bit 63 set; for a tile it is all zero. A packet whose header had not entered the FIFO is dropped whole and counted in ``LOST_PACKETS``.
+* When the channel cuts its own packet, for a stop or a commit, every beat still in the staging queue is discarded. A packet whose header has already entered the tile FIFO is closed with a cut beat: for a sweep it is a closing beat whose map marks every data beat that did not enter the FIFO, with the fails so far and bit 63 set; for a tile it is all zero. A packet whose header had not entered the FIFO is dropped whole and counted in ``LOST_PACKETS``. A finished sweep whose closing beat was still in the staging queue therefore arrives as a cut packet.
 * When channel K is reset (a system reset), the stream side discards channel K's words and closes an open packet of channel K with an all-zero cut beat.
 * When the disp domain is reset, every packet open or queued at that moment is lost without a cut beat. Each channel sends nothing for 8 cycles after it sees the disp reset end, then starts again with a new packet.
 
@@ -314,7 +317,7 @@ Triggers
 
 ``TRIG_OUT`` selects one channel, whose sweep starts are sent on ``trig_out_req``. Each sweep start raises ``trig_out_req`` if it is low and its acknowledge is low; otherwise it is dropped. ``trig_out_req`` falls when ``trig_out_ack`` rises.
 
-A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when all of them have taken it, or at once when there are none. ``trig_in_ack`` falls after ``trig_in_req`` falls.
+A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when every one of those links has acknowledged it, or at once when there are none. A link acknowledges an event as soon as its channel side sees it, whether or not the channel is armed. ``trig_in_ack`` falls after ``trig_in_req`` falls.
 
 A channel whose source is channel J starts a sweep on the sweep starts of channel J. These pass through the apb domain, and a start that arrives while the previous one is still in flight to that channel is dropped.
 
@@ -323,7 +326,9 @@ A link to a channel is open while the channel runs. It closes during the stop, a
 Registers
 ---------
 
-Every register is 32 bits wide. Bits not listed read 0 and ignore writes. An access to an unlisted address completes with PSLVERR. Writes honour ``apb_pstrb``.
+Every register is 32 bits wide. Bits not listed read 0 and ignore writes. An access to an unlisted address completes with PSLVERR. A write to a read-only register and a read of a write-only one complete with OKAY and have no effect, and the read returns 0. Writes to RW registers honour ``apb_pstrb``. ``COMMIT`` and ``MASK_DATA`` act on any write, whatever its strobes, and ``MASK_DATA`` takes bits 15:0 as they are on ``apb_pwdata``.
+
+A channel can only be configured while it runs, because its bridge is closed while it is stopped. Staged registers can be written at any time, but a commit to a stopped channel completes with PSLVERR. After a restart the channel captures the committed values, which are those of the last commit that completed with OKAY.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -411,7 +416,7 @@ Channel K's registers start at 0x100 + 0x40 K.
      - ``LOST_PACKETS``
      - RO
      - 
-     - 15:0 min/max packets dropped whole since the channel's reset release, read through the bridge, stopping at 0xFFFF
+     - 15:0 packets (min/max or tile) dropped whole since the channel's reset release, read through the bridge, stopping at 0xFFFF
 
 Bridge accesses
 ~~~~~~~~~~~~~~~

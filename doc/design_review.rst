@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - All four channels send tiles and stop together. Each 8-word tile FIFO is full at its 25 M beats/s share, and emptying 32 words pushes the acknowledge to about cycle 52, past the limit of 32.
+     - serious
+     - Tile FIFO of 4 words with one slot kept for the closing beat, and no data beat after the stop. The worst case is 16 words and an acknowledge at cycle 28 (:doc:`plan`, Stop and restart).
+     - ``stop_all`` run, acknowledge timed against 32 cycles
+   * - DR-2
+     - An APB mask write that saw the channel running raises its bridge request just after the ADC has stopped ``ch_clk``. The request is never seen, so PREADY stays low through the recalibration or the write is answered OKAY and lost.
+     - serious
+     - The stop closes the bridge before the stopped state: new requests are refused, the one in progress finishes and the apb side confirms. PSLVERR is decided from the bridge's own state. OKAY means done, PSLVERR means not done.
+     - ``apb_stop`` run
+   * - DR-3
+     - A disp reset while channel 2 is stopped with its clock off and its FIFO empty at pointer 5. The read side clears to 0, syncs 5 again from the frozen write side and sends 5 stale words. With the clock running, the write side resumed in the middle of a packet.
+     - serious
+     - After a disp reset the read side loads its pointer from the settled write-pointer synchronizer. The write side writes nothing during the disp reset and for 8 cycles after, and abandons its open packet.
+     - ``resets`` run, disp reset with one channel stopped and another sending a tile, stream checked word by word
+   * - DR-4
+     - Clearing ``RUN`` with the ADC request low raised ``adc_stop_ack`` unasked, and toggling ``RUN`` during an ADC stop dropped the acknowledge under a steady request.
+     - serious
+     - ``adc_stop_ack`` is the stopped state AND the synchronized request. The channel runs only while ``RUN`` is 1 and the request is 0. An APB stop shows only in ``STATUS``.
+     - ``overlap`` run, handshake checked by an assertion
+   * - DR-5
+     - The sweep header carried the mask-fail count, known only after column 127, so a whole sweep had to be held. A lost data beat could be the one with ``axis_tlast``, joining two sweeps with the loss unmarked.
+     - serious
+     - The header carries the trigger index and lane. A closing beat with ``axis_tlast`` carries fails and losses. Data beats need two free slots, and a header without two drops its packet, which is counted.
+     - ``backpressure`` run, framing and loss counts checked
+   * - DR-6
+     - The first sweep after a mask swap tested column 0 against the old half. A load while a swap was pending overwrote the incoming half, and a restart returned the lanes to half 0.
+     - serious
+     - The half is committed configuration, applied at the next arm before column 0 is read. Mask writes while a swap is pending complete with PSLVERR. ``STATUS`` shows the half in use.
+     - ``mask`` run, triggers at once after arming, writes while pending, restart after a swap
+   * - DR-7
+     - A 2-flop reset indication that resolves one edge late ties with a 3-flop Gray pointer, and a pointer torn by an asynchronous reset is used as one stale word. RTL simulation never shows it.
+     - serious
+     - The synchronized indication blocks pointer use in the same cycle with no register between, and both paths carry a ``set_max_delay`` bound.
+     - Argument in :doc:`plan` (Tile FIFO resets), ``resets`` run, crossings check on the netlist
+   * - DR-8
+     - The partition's root gate stayed closed through the restart reset, so the partition saw no running cycles under its 8-cycle reset.
+     - minor
+     - The gate is held open while the ``reset_sync`` counter runs.
+     - ``restart`` run, assertion that the partition clock toggles 8 times under the restart reset
+   * - DR-9
+     - The sample port was fixed at 64 bits, but 10 lanes need 80.
+     - minor
+     - The port is ``smp_data[8*LANES-1:0]``.
+     - Design check of the top ports at the chosen ``LANES``
+   * - DR-10
+     - Partition 0 had no channel to its west, so its clock trunk could not be built like the other three, which risks the 0.3 ns channel match.
+     - minor
+     - A 30 um margin west of partition 0.
+     - Flat insertion-delay script, four channels compared
+   * - DR-11
+     - The bank SRAM inputs need about 0.4 ns of hold at the fast corner, which was not budgeted.
+     - minor
+     - Hold buffers are budgeted on every bank's address, data and mask pins.
+     - Fast-corner hold in the partition's sign-off
+   * - DR-12
+     - The locked ceiling of 30,000 cells per level would pass a partition far above the 15,000 planned.
+     - minor
+     - None. The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by half. ``LANES`` is chosen to come nearest 15,000.
+     - First-synthesis cell count in the run records
+   * - R2-1
+     - At ``D`` = 2 with the stream always ready, whole min/max packets were dropped. The next sweep's header saw the 4-word tile FIFO as nearly full through the pointer round trip (75 ns plus up to 30 ns of round robin), although the load is 62.4 of 100 M beats/s.
+     - serious
+     - A 4-beat staging queue in each partition ahead of the tile FIFO, where the loss rules apply. At a stop the queue is emptied and the open packet closed, which keeps the stop budget.
+     - ``backpressure``, ``stop_all`` and ``workload`` runs, no packet lost with the stream always ready
+   * - R2-2
+     - A stopped channel could block the common external trigger (``trig_in_ack`` waiting for a channel with no clock), or start a false sweep after its restart from a stale request.
+     - serious
+     - Each channel's trigger links close during its stop. Events for a closed link are discarded and left out of the acknowledge, and a link reopens with no event pending after the restart.
+     - ``triggers`` run
+   * - R2-3
+     - The ADC lowers ``adc_stop_req`` before restarting ``ch_clk``. The synchronizer that lets the acknowledge fall runs on the stopped clock, so the handshake deadlocks.
+     - serious
+     - No design change. :doc:`interface` and :doc:`integration` require the ADC to restart ``ch_clk`` before lowering its request and to keep it running until the acknowledge falls.
+     - ``overlap`` run, with the testbench's ADC model following that order
+   * - R2-4
+     - A configuration commit changed the timebase in the middle of a tile, so the tile mixed two timebases without a mark.
+     - serious
+     - A commit that changes anything but the mask half cuts an open packet, drops the tile, clears the banks and arms again.
+     - ``commit`` run
+   * - R2-5
+     - After one lost min/max beat the receiver could not tell which columns were missing.
+     - minor
+     - The closing beat carries a 32-bit map of lost data beats. The mask-fail count fits in the remaining 27 bits (128 columns x 65,536 cycles x 8 lanes = 2^26).
+     - ``backpressure`` run

@@ -1,0 +1,11 @@
+Celestar-ACQ
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   partition
+   integration
+   design_review
