@@ -235,7 +235,7 @@ Min/max sweep packet (``axis_tuser[0]`` = 0)
      - Content
    * - header
      - 47:0
-     - Index of the trigger sample, counted in samples from the channel's reset release (valid cycles times ``LANES`` plus the lane)
+     - Index of the trigger sample, counted in samples from the channel's reset release (valid cycles times ``LANES`` plus the lane). Every valid cycle counts, during clearing and readout too, and a commit does not reset the count. For a routed trigger it is the index of lane 0 of the firing cycle
    * -
      - 51:48
      - Firing lane, or 15 for a routed trigger
@@ -289,7 +289,7 @@ Cut packets
 
 A stop, a configuration commit that restarts the channel, or a reset can end a packet early. The packet then ends with one extra beat that has ``axis_tlast`` and ``axis_tuser[1]`` set.
 
-* When the channel cuts its own packet, for a stop or a commit, every beat still in the staging queue is discarded. A packet whose header has already entered the tile FIFO is closed with a cut beat: for a sweep it is a closing beat whose map marks every data beat that did not enter the FIFO, with the fails so far and bit 63 set; for a tile it is all zero. A packet whose header had not entered the FIFO is dropped whole and counted in ``LOST_PACKETS``. A finished sweep whose closing beat was still in the staging queue therefore arrives as a cut packet.
+* When the channel cuts its own packet, for a stop or a commit, every beat still in the staging queue is discarded. A packet whose header has already entered the tile FIFO is closed with a cut beat: for a sweep it is a closing beat whose map marks every data beat that did not enter the FIFO, with the fails so far and bit 63 set; for a tile it is all zero. A packet whose header had not entered the FIFO is dropped whole, and a min/max packet dropped so is counted in ``LOST_PACKETS``. A finished sweep whose closing beat was still in the staging queue therefore arrives as a cut packet.
 * When channel K is reset (a system reset), the stream side discards channel K's words and closes an open packet of channel K with an all-zero cut beat.
 * When the disp domain is reset, every packet open or queued at that moment is lost without a cut beat. Each channel sends nothing for 8 cycles after it sees the disp reset end, then starts again with a new packet.
 
@@ -416,7 +416,7 @@ Channel K's registers start at 0x100 + 0x40 K.
      - ``LOST_PACKETS``
      - RO
      - 
-     - 15:0 packets (min/max or tile) dropped whole since the channel's reset release, read through the bridge, stopping at 0xFFFF
+     - 15:0 min/max packets dropped whole by the loss rules or by a cut since the channel's reset release, read through the bridge, stopping at 0xFFFF. Tiles and packets lost to a disp reset are not counted
 
 Bridge accesses
 ~~~~~~~~~~~~~~~

@@ -85,7 +85,7 @@ The channel partition ``acq_channel`` is hardened once and placed four times. It
    * - ``stat_lost_packets``
      - out
      - 16
-     - Packets (min/max or tile) dropped whole since the reset release, stopping at the largest value.
+     - Min/max packets dropped whole since the reset release, stopping at the largest value.
    * - ``trig_in``
      - in
      - 1
