@@ -173,6 +173,8 @@ Every clock is asynchronous to every other. Each domain has one reset, asserted 
 
 ``apb_rst_n`` is the system reset. It also asserts the four channel resets, which are released only while their clocks run. ``disp_rst_n`` resets the disp domain alone. The channel controller is reset only by ``apb_rst_n``, so that a restart does not reset the sequence that drives it.
 
+Each domain leaves reset on the third rising edge of its clock after its reset input rises. The apb domain's reset input is ``apb_rst_n``, and an APB transfer whose setup phase comes earlier is held with wait states until then.
+
 No port accepts a transfer while the logic behind it is in reset. During the apb reset ``apb_pready``, ``trig_in_ack`` and ``trig_out_req`` are 0. During the disp reset ``axis_tvalid`` is 0. While channel K is stopped or in reset its samples are discarded, its bridge answers with PSLVERR, and triggers routed to it are discarded.
 
 Channel operation
