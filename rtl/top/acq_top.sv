@@ -91,7 +91,6 @@ module acq_top
   logic [1:0]                bridge_operation;
   logic [CHANNELS-1:0]       bridge_launch;
   logic [CHANNELS-1:0]       bridge_done;
-  logic [CHANNELS-1:0]       bridge_error;
   logic [CHANNELS-1:0][31:0] bridge_result;
   logic [CHANNELS-1:0]       bridge_closing;
   logic [CHANNELS-1:0]       bridge_closed;
@@ -199,7 +198,6 @@ module acq_top
       .start_operation(bridge_operation),
       .launch(bridge_launch[k]),
       .done(bridge_done[k]),
-      .error(bridge_error[k]),
       .result(bridge_result[k]),
       .closing(bridge_closing[k]),
       .closed(bridge_closed[k]),
@@ -411,7 +409,7 @@ module acq_top
     .bridge_operation(bridge_operation),
     .bridge_launch(bridge_launch),
     .bridge_done(bridge_done),
-    .bridge_error(bridge_error),
+    .bridge_closing(bridge_closing),
     .bridge_result(bridge_result),
     .bridge_closed(bridge_closed),
     .run(run),

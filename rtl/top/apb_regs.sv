@@ -27,8 +27,8 @@ module apb_regs
   output logic [1:0]                bridge_operation,
   input  logic [CHANNELS-1:0]       bridge_launch,
   input  logic [CHANNELS-1:0]       bridge_done,
-  input  logic [CHANNELS-1:0]       bridge_error,
   input  logic [CHANNELS-1:0][31:0] bridge_result,
+  input  logic [CHANNELS-1:0]       bridge_closing,
   input  logic [CHANNELS-1:0]       bridge_closed,
 
   // Run bits and committed configuration
@@ -196,8 +196,8 @@ module apb_regs
     end
   end
 
-  // Refuse at once on a closed bridge or a pending swap
-  assign refused      = bridge_closed[channel] || (bridge_operation == MASK_WRITE && swap_pending[channel]);
+  // Refuse at once on a closing or closed bridge, or a pending swap
+  assign refused      = bridge_closing[channel] || bridge_closed[channel] || (bridge_operation == MASK_WRITE && swap_pending[channel]);
   assign bridge_start = decide && bridge_access && !refused ? CHANNELS'(1) << channel : '0;
 
   // Gather STATUS
@@ -259,8 +259,8 @@ module apb_regs
       pslverr <= 1'b0;
     end else if (bridge_done[channel]) begin
       pready  <= 1'b1;
-      pslverr <= bridge_error[channel];
-      prdata  <= pwrite || bridge_error[channel] ? 32'd0 : bridge_result[channel];
+      pslverr <= 1'b0;
+      prdata  <= pwrite ? 32'd0 : bridge_result[channel];
     end
   end
 
@@ -286,8 +286,8 @@ module apb_regs
     assign selected        = local_write && channel_page && channel == k;
     assign commit_launch   = bridge_launch[k] && bridge_operation == COMMIT;
     assign mask_launch     = bridge_launch[k] && bridge_operation == MASK_WRITE;
-    assign commit_accepted = bridge_done[k] && !bridge_error[k] && bridge_operation == COMMIT;
-    assign mask_accepted   = bridge_done[k] && !bridge_error[k] && bridge_operation == MASK_WRITE;
+    assign commit_accepted = bridge_done[k] && bridge_operation == COMMIT;
+    assign mask_accepted   = bridge_done[k] && bridge_operation == MASK_WRITE;
     assign mask_written    = merge_bytes({16'd0, mask_data[k]}, pwdata, pstrb);
 
     // Write the run bit and the staged registers

@@ -8,7 +8,6 @@ module channel_bridge (
   input  logic [1:0]  start_operation,
   output logic        launch,
   output logic        done,
-  output logic        error,
   output logic [31:0] result,
   output logic        closing,
   output logic        closed,
@@ -33,7 +32,6 @@ module channel_bridge (
   logic       request;
   logic       acknowledge_sync;
   logic       finish;
-  logic       refuse;
 
   logic       request_sync;
   logic       acknowledge;
@@ -56,15 +54,13 @@ module channel_bridge (
     .q(acknowledge_sync)
   );
 
-  // Decide the access
+  // Run the access
   // A request is raised only once the previous handshake has returned to
-  // zero, and never after the close request is seen. A waiting access is
-  // then refused, so it has no effect at all.
-  assign launch = waiting && !closing && !acknowledge_sync;
-  assign refuse = waiting && closing;
+  // zero. An access accepted before the close request was seen still runs,
+  // so the bridge closes only behind it.
+  assign launch = waiting && !acknowledge_sync;
   assign finish = request && acknowledge_sync;
-  assign done   = finish || refuse;
-  assign error  = refuse;
+  assign done   = finish;
 
   // Hold the operation and run the handshake
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
@@ -76,7 +72,7 @@ module channel_bridge (
       if (start) begin
         operation <= start_operation;
         waiting   <= 1'b1;
-      end else if (launch || refuse) begin
+      end else if (launch) begin
         waiting <= 1'b0;
       end
       if (launch) begin
@@ -93,7 +89,7 @@ module channel_bridge (
       closed <= 1'b1;
     end else if (!closing) begin
       closed <= 1'b0;
-    end else if (!request || acknowledge_sync) begin
+    end else if (!waiting && !request && !acknowledge_sync) begin
       closed <= 1'b1;
     end
   end
