@@ -84,12 +84,14 @@ module channel_bridge (
   end
 
   // Close between transfers and reopen when the stop request falls
+  // The closure does not wait for the last acknowledge to return to zero,
+  // because the restart resets the channel side before the bridge reopens.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       closed <= 1'b1;
     end else if (!closing) begin
       closed <= 1'b0;
-    end else if (!waiting && !request && !acknowledge_sync) begin
+    end else if (!waiting && (!request || acknowledge_sync)) begin
       closed <= 1'b1;
     end
   end
