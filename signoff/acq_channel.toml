@@ -19,3 +19,17 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Partition port budgets, split with the top band: the sample pins take the
+# top's 3.8 ns plus 0.4 ns for the south strip's input buffer, and the north
+# pins take 40% of the period on each side.
+[[timing.port]]
+name = "smp*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.404]
+output_ns = [0.0, 3.404]
+driver = "sg13g2_buf_4"
+load_ff = 20

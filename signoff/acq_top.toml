@@ -25,3 +25,17 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Scan ports carry no functional data, so in func mode they hold a 40%
+# budget, and in shift every port keeps the functional budgets' size.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.404]
+output_ns = [0.0, 3.404]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,64 @@
+# Placement
+
+source $::env(FLOW_DIR)/lib/kit.tcl
+source $::env(FLOW_DIR)/lib/util.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/eco.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+set_thread_count $::env(NUM_THREADS)
+
+# Read the floorplan and the slow corner
+read_db $out_dir/floorplan.odb
+read_liberty $lib_slow
+foreach sram $srams {
+  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+}
+foreach lib $extra_libs {
+  read_liberty $lib
+}
+read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
+
+# Free the test controls while repairing, so that the scan enable net gets buffered and shift paths are
+# timed. The reports after this stage read every mode's SDC as written.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Set wire parasitics, layers and cells for repair
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_route_layer-$max_signal_layer
+set_dont_use $dont_use
+
+# Place globally, driven by timing
+set start [clock seconds]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+
+# Give each tie load its own tie cell
+repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# Repair slew, capacitance and fanout, then setup
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent
+puts "place: repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize
+set start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+
+# Check the constraints and report timing with the test controls free
+estimate_parasitics -placement
+check_constrained
+puts "place: worst slack [format %.3f [sta::worst_slack -max]] ns with scan_en and test_mode free"
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+puts "place: wrote $out_dir/place.odb"
