@@ -41,7 +41,7 @@ set_output_delay {*}$outside -max $boundary [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # Held configuration and mask data from the apb domain
-set held [get_ports {cfg_level_low[*] cfg_level_high[*] cfg_falling cfg_routed cfg_decimation[*] cfg_sweeps[*]
+set held [get_ports {cfg_level_low[*] cfg_level_high[*] cfg_falling cfg_source[*] cfg_source_channel[*] cfg_decimation[*] cfg_sweeps[*]
                      cfg_mask_enable cfg_mask_half mask_addr[*] mask_data[*]}]
 set_input_delay -clock ch_clk 0.0 $held
 # These settle before the cfg_load or mask_write pulse that the bridge sends through a synchronizer,

@@ -46,10 +46,10 @@ The channel partition ``acq_channel`` is hardened once and placed four times. It
      - in
      - 1
      - Falling slope.
-   * - ``cfg_routed``
+   * - ``cfg_source``, ``cfg_source_channel``
      - in
-     - 1
-     - The trigger comes from ``trig_in`` rather than the channel's own levels.
+     - 2, 2
+     - Trigger source and source channel, as in ``TRIGGER``. Every source but 0 takes triggers from ``trig_in`` rather than the channel's own levels. Both fields are compared so that a change restarts the acquisition.
    * - ``cfg_decimation``
      - in
      - 16

@@ -8,7 +8,8 @@ module channel_config (
   input  logic [7:0]  cfg_level_low,
   input  logic [7:0]  cfg_level_high,
   input  logic        cfg_falling,
-  input  logic        cfg_routed,
+  input  logic [1:0]  cfg_source,
+  input  logic [1:0]  cfg_source_channel,
   input  logic [15:0] cfg_decimation,
   input  logic [15:0] cfg_sweeps,
   input  logic        cfg_mask_enable,
@@ -25,9 +26,14 @@ module channel_config (
   output logic        initial_load
 );
 
-  logic loaded;
+  logic       loaded;
+  logic [1:0] source;
+  logic [1:0] source_channel;
   logic capture;
   logic changed;
+
+  // Take triggers from the router for every source but the channel's own
+  assign routed = source != 2'd0;
 
   // Capture on a load and once after reset release
   assign capture = cfg_load | ~loaded;
@@ -36,7 +42,8 @@ module channel_config (
   assign changed = (cfg_level_low != level_low)
                  | (cfg_level_high != level_high)
                  | (cfg_falling != falling)
-                 | (cfg_routed != routed)
+                 | (cfg_source != source)
+                 | (cfg_source_channel != source_channel)
                  | (cfg_decimation != decimation)
                  | (cfg_sweeps != sweeps)
                  | (cfg_mask_enable != mask_enable);
@@ -49,7 +56,8 @@ module channel_config (
       level_low      <= '0;
       level_high     <= '0;
       falling        <= 1'b0;
-      routed         <= 1'b0;
+      source         <= '0;
+      source_channel <= '0;
       decimation     <= '0;
       sweeps         <= '0;
       mask_enable    <= 1'b0;
@@ -63,7 +71,8 @@ module channel_config (
         level_low      <= cfg_level_low;
         level_high     <= cfg_level_high;
         falling        <= cfg_falling;
-        routed         <= cfg_routed;
+        source         <= cfg_source;
+        source_channel <= cfg_source_channel;
         decimation     <= cfg_decimation;
         sweeps         <= cfg_sweeps;
         mask_enable    <= cfg_mask_enable;

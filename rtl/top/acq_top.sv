@@ -72,7 +72,6 @@ module acq_top
   logic [CHANNELS-1:0][7:0]  cfg_level_low;
   logic [CHANNELS-1:0][7:0]  cfg_level_high;
   logic [CHANNELS-1:0]       cfg_falling;
-  logic [CHANNELS-1:0]       cfg_routed;
   logic [CHANNELS-1:0][1:0]  cfg_source;
   logic [CHANNELS-1:0][1:0]  cfg_source_channel;
   logic [CHANNELS-1:0][15:0] cfg_decimation;
@@ -224,7 +223,8 @@ module acq_top
     .cfg_level_low(cfg_level_low[0]),
     .cfg_level_high(cfg_level_high[0]),
     .cfg_falling(cfg_falling[0]),
-    .cfg_routed(cfg_routed[0]),
+    .cfg_source(cfg_source[0]),
+    .cfg_source_channel(cfg_source_channel[0]),
     .cfg_decimation(cfg_decimation[0]),
     .cfg_sweeps(cfg_sweeps[0]),
     .cfg_mask_enable(cfg_mask_enable[0]),
@@ -263,7 +263,8 @@ module acq_top
     .cfg_level_low(cfg_level_low[1]),
     .cfg_level_high(cfg_level_high[1]),
     .cfg_falling(cfg_falling[1]),
-    .cfg_routed(cfg_routed[1]),
+    .cfg_source(cfg_source[1]),
+    .cfg_source_channel(cfg_source_channel[1]),
     .cfg_decimation(cfg_decimation[1]),
     .cfg_sweeps(cfg_sweeps[1]),
     .cfg_mask_enable(cfg_mask_enable[1]),
@@ -302,7 +303,8 @@ module acq_top
     .cfg_level_low(cfg_level_low[2]),
     .cfg_level_high(cfg_level_high[2]),
     .cfg_falling(cfg_falling[2]),
-    .cfg_routed(cfg_routed[2]),
+    .cfg_source(cfg_source[2]),
+    .cfg_source_channel(cfg_source_channel[2]),
     .cfg_decimation(cfg_decimation[2]),
     .cfg_sweeps(cfg_sweeps[2]),
     .cfg_mask_enable(cfg_mask_enable[2]),
@@ -341,7 +343,8 @@ module acq_top
     .cfg_level_low(cfg_level_low[3]),
     .cfg_level_high(cfg_level_high[3]),
     .cfg_falling(cfg_falling[3]),
-    .cfg_routed(cfg_routed[3]),
+    .cfg_source(cfg_source[3]),
+    .cfg_source_channel(cfg_source_channel[3]),
     .cfg_decimation(cfg_decimation[3]),
     .cfg_sweeps(cfg_sweeps[3]),
     .cfg_mask_enable(cfg_mask_enable[3]),
@@ -416,7 +419,6 @@ module acq_top
     .cfg_level_low(cfg_level_low),
     .cfg_level_high(cfg_level_high),
     .cfg_falling(cfg_falling),
-    .cfg_routed(cfg_routed),
     .cfg_source(cfg_source),
     .cfg_source_channel(cfg_source_channel),
     .cfg_decimation(cfg_decimation),

@@ -36,7 +36,6 @@ module apb_regs
   output logic [CHANNELS-1:0][7:0]  cfg_level_low,
   output logic [CHANNELS-1:0][7:0]  cfg_level_high,
   output logic [CHANNELS-1:0]       cfg_falling,
-  output logic [CHANNELS-1:0]       cfg_routed,
   output logic [CHANNELS-1:0][1:0]  cfg_source,
   output logic [CHANNELS-1:0][1:0]  cfg_source_channel,
   output logic [CHANNELS-1:0][15:0] cfg_decimation,
@@ -330,7 +329,6 @@ module apb_regs
         cfg_level_low[k]      <= TRIGGER_RESET[7:0];
         cfg_level_high[k]     <= TRIGGER_RESET[15:8];
         cfg_falling[k]        <= 1'b0;
-        cfg_routed[k]         <= 1'b0;
         cfg_source[k]         <= 2'd0;
         cfg_source_channel[k] <= 2'd0;
         cfg_decimation[k]     <= TIMEBASE_RESET;
@@ -342,7 +340,6 @@ module apb_regs
         cfg_level_low[k]      <= trigger[k][7:0];
         cfg_level_high[k]     <= trigger[k][15:8];
         cfg_falling[k]        <= trigger[k][16];
-        cfg_routed[k]         <= trigger[k][18:17] != 2'd0;
         cfg_source[k]         <= trigger[k][18:17];
         cfg_source_channel[k] <= trigger[k][20:19];
         cfg_decimation[k]     <= timebase[k];
