@@ -14,3 +14,13 @@ ci-function:
 	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/acq_channel
 	@echo "ci: function checks of acq_top"
 	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/acq_top
+
+# Draw the committed layout pictures
+.PHONY: pictures
+pictures: $(BUILD)/acq_channel/place.odb
+	klayout -zz -rd def_file=$(BUILD)/acq_channel/place.def -rd image=doc/images/acq_channel_placed.png -rd size=600 -r scripts/layout_image.py
+
+# Run the project's own tests
+test-scripts:
+	sh tests/x_after_reset.sh
+	sh tests/latency.sh

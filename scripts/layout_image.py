@@ -26,5 +26,6 @@ view.max_hier()
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.zoom_fit()
-view.save_image(image, 1200, 1200)
+pixels = int(size) if "size" in globals() else 1200
+view.save_image(image, pixels, pixels)
 print("image: wrote " + image)
