@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - The partition's root gate stayed closed through the restart reset, so the partition saw no running cycles under its 8-cycle reset.
      - minor
      - The gate is held open while the ``reset_sync`` counter runs.
-     - ``restart`` run, assertion that the partition clock toggles 8 times under the restart reset
+     - Assertion ``restart_clocked`` in ``channel_control`` that the root gate is open in every cycle in which a restart holds the reset (the hold is 8 cycles), checked in every bench run that restarts a channel (``restart``, ``stop_all``, ``overlap``, ``apb_stop``)
    * - DR-9
      - The sample port was fixed at 64 bits, but 10 lanes need 80.
      - minor

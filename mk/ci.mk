@@ -1,26 +1,28 @@
 # Continuous integration and sign-off targets
 
 SIGNOFF_OUT := $(BUILD)/signoff-ci
+SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function ci-early test-scripts
+.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-latency pictures
 
-# Run the checks that every landing must pass
-ci: ci-function ci-flow acq_top-synth early-acq_top test-scripts
-	@echo "ci: all stages passed"
+# Run the checks that every landing must pass, each stage counted
+ci:
+	@sh scripts/ci.sh
 
 # Judge the RTL, the bench and the mutants at both levels
-ci-function:
-	@echo "ci: function checks of acq_channel"
-	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/acq_channel
-	@echo "ci: function checks of acq_top"
-	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/acq_top
+ci-function-channel:
+	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_channel
 
-# Draw the committed layout pictures
-.PHONY: pictures
-pictures: $(BUILD)/acq_channel/place.odb
-	klayout -zz -rd def_file=$(BUILD)/acq_channel/place.def -rd image=doc/images/acq_channel_placed.png -rd size=600 -r scripts/layout_image.py
+ci-function-top:
+	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_top
 
 # Run the project's own tests
-test-scripts:
+test-x-after-reset:
 	sh tests/x_after_reset.sh
+
+test-latency:
 	sh tests/latency.sh
+
+# Draw the committed layout pictures
+pictures: $(BUILD)/acq_channel/place.odb
+	klayout -zz -rd def_file=$(BUILD)/acq_channel/place.def -rd image=doc/images/acq_channel_placed.png -rd size=600 -r scripts/layout_image.py

@@ -33,3 +33,11 @@ input_ns = [0.0, 3.404]
 output_ns = [0.0, 3.404]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The floorplan and scan target check must see a bank turned off its orientation
+[[fault]]
+name = "rotated_bank"
+build = "openroad -no_init -no_splash -exit tests/faults/rotate_bank.tcl"
+command = "ODB=build/acq_channel/place.odb SETUP=flow/acq_channel/setup.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "orientation R90 is R0 or MX"
+needs = ["build/acq_channel/place.odb"]

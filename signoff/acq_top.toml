@@ -39,3 +39,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 4.0]
+
+# The four-state reset check must see a control output without a reset value
+[[fault]]
+patch = "tests/faults/pready_unknown.patch"
+command = "sh tests/x_after_reset.sh"
+says = "X_AFTER_RESET FAIL"

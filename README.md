@@ -38,7 +38,7 @@ Runs are recorded in `runs/` (`runs/runs.csv` and one record per run that decide
 - The project's own scripts for flat timing across the hierarchy, insertion delay and skew, and the scan shift simulation.
 - RTL freeze is not declared.
 
-Open sign-off items stand in `signoff/pending`.
+No whole `signoff` run has been made yet, so `signoff/pending` does not exist. CI runs the checks that need no layout, which pass at both levels.
 
 ## Building and testing
 
@@ -46,7 +46,7 @@ The test command is
 
     make ci
 
-It runs the `signoff` function checks (lock, design, bench and mutants) at both levels, the partition's flow through global placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests. `.ci/run` installs what it needs and calls it.
+It runs, as counted stages, the `signoff` function checks (lock, design, bench and mutants) at both levels, the partition's flow through global placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make flow-acq_channel` and `make flow-acq_top` build each level through placement, and `make pictures` draws the picture above. Every result is rebuilt from the committed files into `build/`.
 
