@@ -41,3 +41,16 @@ build = "openroad -no_init -no_splash -exit tests/faults/rotate_bank.tcl"
 command = "ODB=build/acq_channel/place.odb SETUP=flow/acq_channel/setup.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "orientation R90 is R0 or MX"
 needs = ["build/acq_channel/place.odb"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis, and functional mode holds scan_en and test_mode low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["cfg_*", "mask_addr", "mask_data"]
+reason = "configuration and mask words from the apb domain, held over the top's bridge handshake and captured on cfg_load or mask_write, which the bridge raises only after its synchronized request"

@@ -45,3 +45,54 @@ output_ns = [0.0, 4.0]
 patch = "tests/faults/pready_unknown.patch"
 command = "sh tests/x_after_reset.sh"
 says = "X_AFTER_RESET FAIL"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis, and functional mode holds scan_en and test_mode low"
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[3]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, and no register has a writable bit above bit 20"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["adc_stop_req", "trig_in_req", "trig_out_ack"]
+reason = "asynchronous handshake pins from the ADCs and the trigger partners"
+
+[[crossing]]
+scheme = "synchroniser"
+stages = 3
+from = ["g_channel[*].u_fifo.read_binary", "g_channel[*].u_fifo.read_gray", "g_channel[*].u_fifo.u_write_pointer_sync.d"]
+reason = "Gray pointers of the tile FIFOs, each through three flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_bridge.acknowledge", "g_channel[*].u_bridge.closed", "g_channel[*].u_bridge.request", "g_channel[*].u_bridge.stop_req", "g_channel[*].u_control.run", "g_channel[*].u_control.stopped", "g_channel[*].u_reset.released", "u_ch*.stat_half", "u_disp_reset.released", "u_trigger.g_link[*].link_acknowledge", "u_trigger.g_link[*].link_start_request", "u_trigger.g_link[*].u_request_sync.d", "u_trigger.start_seen"]
+reason = "handshake, reset and status levels, each from one flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n", "disp_rst_n"]
+reason = "system and stream resets, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_bridge.operation", "g_channel[*].u_bridge.result"]
+reason = "bridge operation and status snapshot, held over the 4-phase handshake and used only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_fifo.words"]
+reason = "tile FIFO words, written before the Gray write pointer that makes them visible to the stream side"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_*", "mask_addr", "mask_data"]
+reason = "configuration and mask words held over the bridge handshake, captured inside the partition on cfg_load or mask_write, which the bridge raises only after its synchronized request"
