@@ -180,7 +180,7 @@ No port accepts a transfer while the logic behind it is in reset. During the apb
 Channel operation
 -----------------
 
-A channel runs while its ``RUN`` bit is 1 and ``adc_stop_req[K]`` is 0. In the first cycle after its reset is released it captures the committed configuration. It then clears its four banks (512 cycles) and arms.
+A channel runs while its ``RUN`` bit is 1 and ``adc_stop_req[K]`` is 0. In the first cycle after its reset is released it captures the committed configuration. It then clears its four banks (512 cycles) and arms. The trigger sees a sample two cycles after the sample port takes it, so samples presented in the last two cycles of clearing already reach an armed trigger. The first sweep after a restart can therefore start from sample index 4089 (lane 1 of valid cycle 511).
 
 Every count below advances on valid cycles only. A cycle with ``smpK_valid`` low does nothing.
 

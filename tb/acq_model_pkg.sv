@@ -453,6 +453,7 @@ package acq_model_pkg;
     realtime         routed_events[$];
     realtime         routed_window_ns;
     realtime         cut_ok_until;
+    realtime         zero_cut_ok_until;
 
     // Counts
     int              sweeps_checked;
@@ -486,6 +487,7 @@ package acq_model_pkg;
       number_resync = 0;
       routed_window_ns = 1500.0;
       cut_ok_until = 0;
+      zero_cut_ok_until = 0;
       sweeps_checked = 0;
       sweeps_cut = 0;
       tiles_checked = 0;
@@ -568,6 +570,11 @@ package acq_model_pkg;
     // A stop, commit or reset may cut the open packet
     function void allow_cut(realtime end_time);
       if (end_time > cut_ok_until) cut_ok_until = end_time;
+    endfunction
+
+    // A channel reset closes an open packet with an all-zero beat
+    function void allow_zero_cut(realtime end_time);
+      if (end_time > zero_cut_ok_until) zero_cut_ok_until = end_time;
     endfunction
 
     function void note_disp_reset();
@@ -730,6 +737,7 @@ package acq_model_pkg;
       lost_map = closing[31:0];
       fails = longint'(closing[58:32]);
       received = beats.size() - 2;
+      if (zero_cut && $realtime > zero_cut_ok_until) fail($sformatf("%s sweep %0d cut with an all-zero beat and no channel reset before it", name, number));
 
       // Closing beat and lost map
       if (!zero_cut) begin

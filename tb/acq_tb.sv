@@ -29,6 +29,8 @@ module acq_tb;
   localparam int BODY_FULL     = 4;
   localparam int BODY_FLAT     = 5;
   localparam int BODY_MIXED    = 6;
+  localparam int BODY_LOW      = 7;
+  localparam int BODY_HIGH     = 8;
 
   // Bridge outcome the bench expects
   localparam int BRIDGE_OPEN   = 0;
@@ -44,8 +46,8 @@ module acq_tb;
   bit   [3:0] ch_clock_on;
   logic       disp_clk;
   logic       apb_clk;
-  logic       disp_rst_n;
-  logic       apb_rst_n;
+  logic       disp_rst_n = 1'b1;
+  logic       apb_rst_n = 1'b1;
 
   // Ports
   logic [8*LANES-1:0] smp_data [4];
@@ -206,6 +208,7 @@ module acq_tb;
     int phase;
     int event_number;
     int fire_lane;
+    bit same_cycle;
     int value;
     int row;
     int base;
@@ -220,6 +223,9 @@ module acq_tb;
     event_number = (cycle + gen_offset[k]) / gen_period[k];
     fire_lane = int'(mix(k, event_number, 4) % LANES);
 
+    // Some events prime only in a lane ahead of the firing lane, in the same cycle
+    same_cycle = fire_lane > 0 && mix(k, event_number, 9) % 4 == 0;
+
     // Rows of the structured bodies
     row = 16 + int'(mix(k, cycle, 5) % 35);
     for (int l = 0; l < LANES; l++) begin
@@ -229,16 +235,19 @@ module acq_tb;
         BODY_SCATTER:  rows[l] = 16 + int'(mix(k, cycle, 10 + l) % 48);
         BODY_FULL:     rows[l] = (mix(k, cycle, 6) % 4 == 0) ? 40 : (l < 3) ? 16 * (l + 1) : (l < 6) ? 16 * (l - 2) + 4 : 17 + 16 * (l - 6);
         BODY_MIXED:    rows[l] = (mix(k, cycle, 6) % 10 < 4) ? row : (mix(k, cycle, 6) % 10 < 7) ? row + int'(mix(k, cycle, 10 + l) % 13) : 16 + int'(mix(k, cycle, 10 + l) % 48);
+        BODY_LOW:      rows[l] = (mix(k, cycle, 6) % 4 == 0) ? 40 : ((l < 3) ? 4 : (l < 6) ? 20 : 36) + int'(mix(k, cycle, 10 + l) % 4);
+        BODY_HIGH:     rows[l] = (mix(k, cycle, 6) % 4 == 0) ? 40 : ((l < 2) ? ((mix(k, cycle, 6) % 2 == 0) ? 12 : 28) : (l < 4) ? 28 : (l < 6) ? 44 : 60) + int'(mix(k, cycle, 10 + l) % 4);
         default:       rows[l] = 0;
       endcase
     end
 
     base = pick(mix(k, cycle, 7), low, top - 48);
     for (int l = 0; l < LANES; l++) begin
-      if (gen_events[k] && phase < 4) begin
+      if (gen_events[k] && phase < 4 && !same_cycle) begin
         value = pick(mix(k, cycle, 20 + l), (low > 48) ? low - 48 : 0, low - 1);
       end else if (gen_events[k] && phase == 4) begin
-        if (l < fire_lane) value = (mix(k, cycle, 30 + l) % 3 == 0) ? high : pick(mix(k, cycle, 40 + l), (high - 40 > low) ? high - 40 : low, high);
+        if (same_cycle && l == int'(mix(k, event_number, 10) % fire_lane)) value = pick(mix(k, cycle, 20 + l), (low > 48) ? low - 48 : 0, low - 1);
+        else if (l < fire_lane) value = (mix(k, cycle, 30 + l) % 3 == 0) ? high : pick(mix(k, cycle, 40 + l), (high - 40 > low) ? high - 40 : low, high);
         else value = pick(mix(k, cycle, 50 + l), high + 1, (high + 8 > 255) ? 255 : high + 8);
       end else begin
         case (body_mode[k])
@@ -878,6 +887,9 @@ module acq_tb;
   end
 
   task automatic power_on();
+    // Assert the resets with a falling edge ahead of the first clock edge,
+    // so that every register starts from its reset value whatever it held
+    #0.2;
     apb_rst_n = 1'b0;
     disp_rst_n = 1'b0;
     adc_stop_req = 4'd0;
@@ -1045,10 +1057,13 @@ module acq_tb;
     config_t cfg;
     logic [31:0] drops;
     bit error;
+    realtime limit;
+    int cut_before;
+    int cycles;
     $display("[%0t] window: 13-row window, queue drops and saturation", $time);
     cfg = make_config(64, 192, 0, SOURCE_OWN, 0, 1, 0, 0, 0);
     bring_up_channel(0, cfg, BODY_WIDE, 300);
-    bring_up_channel(1, make_config(64, 192, 0, SOURCE_OWN, 0, 4, 1, 0, 0), BODY_MIXED, 311);
+    bring_up_channel(1, make_config(64, 192, 0, SOURCE_OWN, 0, 4, 1, 0, 0), BODY_FULL, 311);
     bring_up_channel(2, make_config(64, 192, 0, SOURCE_OWN, 0, 8, 0, 0, 0), BODY_FULL, 421);
     bring_up_channel(3, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 0, 0, 0), BODY_MIXED, 333);
 
@@ -1065,6 +1080,16 @@ module acq_tb;
     body_mode[0] = BODY_SCATTER;
     valid_pct[0] = 85;
     wait_tiles(0, 8, 200000);
+
+    // Banks 1 and 3 with their lowest word direct and the words above it queued;
+    // the bank 3 body both primes and fires, so a body that does neither follows
+    body_mode[0] = BODY_LOW;
+    body_mode[1] = BODY_LOW;
+    wait_tiles(0, 10, 200000);
+    wait_tiles(1, boards[1].tiles_checked + 2, 200000);
+    body_mode[0] = BODY_HIGH;
+    wait_tiles(0, boards[0].tiles_checked + 2, 200000);
+    body_mode[0] = BODY_WIDE;
     $display("[%0t] window: %0d hits dropped on ch0 so far", $time, boards[0].drops_model);
 
     // Drop counters at rest
@@ -1086,6 +1111,16 @@ module acq_tb;
     wait_tiles(0, boards[0].tiles_checked + 1, 200000);
     $display("[%0t] window: %0d bins at 255 on ch0", $time, boards[0].saturated_bins);
     if (boards[0].saturated_bins == 0) fail("no bin reached 255");
+
+    // Stop just after the header of a sweep that follows a tile: the cut closes a sweep
+    limit = $realtime + 100000.0;
+    while (!(open_beats[0].size() == 1 && open_beats[0][0].user == 2'b00) && $realtime < limit) @(posedge disp_clk);
+    if (open_beats[0].size() != 1) fail("ch0 sent no sweep header after its tile");
+    cut_before = boards[0].sweeps_cut;
+    adc_stop(0, 0, cycles);
+    #2000;
+    if (boards[0].sweeps_cut != cut_before + 1) fail($sformatf("ch0 closed %0d cut sweeps after a stop behind a header", boards[0].sweeps_cut - cut_before));
+    adc_release(0);
   endtask
 
   task automatic test_mask();
@@ -1193,7 +1228,10 @@ module acq_tb;
 
     // System reset while ch3 is inside a sweep packet: every channel cut and stopped
     for (int i = 0; i < 20000 && !(open_beats[3].size() > 2 && !tile_open[3]); i++) @(posedge disp_clk);
-    for (int k = 0; k < 4; k++) boards[k].allow_cut($realtime + 100000.0);
+    for (int k = 0; k < 4; k++) begin
+      boards[k].allow_cut($realtime + 100000.0);
+      boards[k].allow_zero_cut($realtime + 100000.0);
+    end
     #1.7;
     apb_rst_n = 1'b0;
     #60;
