@@ -9,7 +9,6 @@ TIMED = /usr/bin/time -f "%e s, %M kB" -o $(@D)/logs
 COMMON_RTL := rtl/common/acq_pkg.sv $(filter-out rtl/common/acq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 CHANNEL_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
-CHANNEL_VIEWS := $(addprefix $(BUILD)/acq_channel/views/,acq_channel.lef acq_channel_slow.lib acq_channel_typ.lib acq_channel_fast.lib)
 
 export FLOW_DIR := $(CURDIR)/flow
 export SCRIPTS_DIR := $(CURDIR)/scripts
@@ -67,14 +66,6 @@ $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/lib/place.tcl flow/lib/repor
 	    $(OPENROAD) -log $(@D)/logs/place_$$mode.log flow/lib/report.tcl || exit 1; \
 	done
 
-$(CHANNEL_VIEWS) &: $(BUILD)/acq_channel/place.odb flow/lib/abstract.tcl flow/acq_channel/clock.tcl
-	@echo "abstract: acq_channel"
-	for corner in slow typ fast; do \
-	  BLOCK=acq_channel OUT_DIR=$(CURDIR)/$(BUILD)/acq_channel STAGE=place CORNER=$$corner \
-	    /usr/bin/time -f "%e s, %M kB" -o $(BUILD)/acq_channel/logs/abstract_$$corner.time \
-	    $(OPENROAD) -log $(BUILD)/acq_channel/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
-	done
-
 check-floorplan: $(BUILD)/acq_channel/place.odb
 	ODB=$(CURDIR)/$< SETUP=$(CURDIR)/flow/acq_channel/setup.tcl $(OPENROAD) -log $(BUILD)/acq_channel/logs/check_floorplan.log scripts/check_floorplan.tcl
 
@@ -84,4 +75,6 @@ early-acq_channel: $(BUILD)/acq_channel/place.odb
 early-acq_top: $(BUILD)/acq_top/synth.v
 	signoff run signoff/acq_top.toml -j $(NUM_THREADS) --early $< --out $(BUILD)/flow/early_acq_top
 
+include flow/backend.mk
+include mk/checks.mk
 include mk/ci.mk

@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-latency pictures
+.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-latency pictures signoff
 
 # Run the checks that every landing must pass, each stage counted
 ci:
@@ -26,3 +26,7 @@ test-latency:
 # Draw the committed layout pictures
 pictures: $(BUILD)/acq_channel/place.odb
 	klayout -zz -rd def_file=$(BUILD)/acq_channel/place.def -rd image=doc/images/acq_channel_placed.png -rd size=600 -r scripts/layout_image.py
+
+# Build both levels to GDS and sign them off, the channel first, then run the own checks
+signoff: acq_channel-signoff acq_top-signoff
+	$(MAKE) checks test-x-after-reset test-latency

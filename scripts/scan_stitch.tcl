@@ -70,9 +70,17 @@ foreach clock [lsort -unique [lmap segment $scan_segments {lindex $segment 0}]] 
   dict set slices $clock [split_by_x $flops [llength $segments]]
 }
 
-# Keep a synchronizer's first stage away from a segment's end
-proc is_first_stage {inst} {
-  return [string match "*stage1*" [$inst getName]]
+# Keep synchronizer stages away from a segment's end
+# A segment's last flop drives the next segment's input, and a synchronizer stage may feed only the
+# next stage of its own chain, so no stage of any synchronizer ends a segment.
+proc is_synchronizer_stage {inst} {
+  return [string match "*.stage\[0-9\]*" [$inst getName]]
+}
+
+# Keep a flop that drives a port away from a segment's end, so that no net drives two ports
+proc drives_port {inst} {
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
 # Connect one net to a pin, making the net if needed
@@ -95,13 +103,13 @@ foreach segment $scan_segments {
   lassign [split_by_x [lindex [dict get $slices $clock] $index] 2] west east
   set order [concat [serpentine $west [ord::microns_to_dbu 40.0] down] [serpentine $east [ord::microns_to_dbu 40.0] up]]
 
-  # Move a synchronizer stage off the end
+  # Move synchronizer stages and port flops off the end
   set position [expr {[llength $order] - 1}]
-  while {$position >= 0 && [is_first_stage [lindex $order $position]]} {
+  while {$position >= 0 && ([is_synchronizer_stage [lindex $order $position]] || [drives_port [lindex $order $position]])} {
     incr position -1
   }
   if {$position < 0} {
-    error "scan: segment from $input holds only synchronizer first stages"
+    error "scan: segment from $input has no flop that can end it"
   }
   set keep [lindex $order $position]
   set order [lreplace $order $position $position]

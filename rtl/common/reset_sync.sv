@@ -31,11 +31,10 @@ module reset_sync #(
   end
 
   // Hold the reset for a fixed count of running cycles after a restart
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      hold_count <= '0;
-      released   <= 1'b0;
-    end else if (!stage2) begin
+  // The counter is reset from the synchronizer's output rather than from
+  // the raw reset, so that the raw reset reaches the two stages alone.
+  always_ff @(posedge clk or negedge base_rst_n) begin
+    if (!base_rst_n) begin
       hold_count <= '0;
       released   <= 1'b0;
     end else if (restart) begin

@@ -1,0 +1,68 @@
+# Back end: clock tree, routing, final database, GDS and views
+
+ROUTE_THREADS := 8
+KLAYOUT := klayout -b
+
+.PHONY: $(foreach block,acq_channel acq_top,$(foreach stage,cts grt route final gds views signoff,$(block)-$(stage)))
+
+acq_channel-cts: $(BUILD)/acq_channel/cts.odb
+acq_channel-grt: $(BUILD)/acq_channel/grt.odb
+acq_channel-route: $(BUILD)/acq_channel/route.odb
+acq_channel-final: $(BUILD)/acq_channel/final.odb
+acq_channel-gds: $(BUILD)/acq_channel/final.gds
+acq_channel-views: $(BUILD)/acq_channel/views/acq_channel.lef
+acq_top-cts: $(BUILD)/acq_top/cts.odb
+acq_top-grt: $(BUILD)/acq_top/grt.odb
+acq_top-route: $(BUILD)/acq_top/route.odb
+acq_top-final: $(BUILD)/acq_top/final.odb
+acq_top-gds: $(BUILD)/acq_top/final.gds
+
+# Clock tree and post-tree repair
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/lib/cts.tcl flow/lib/corners.tcl flow/%/clock.tcl flow/%/eco.tcl constraints/%.func.sdc
+	@echo "cts: $*"
+	BLOCK=$* OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) -log $(@D)/logs/cts.log flow/lib/cts.tcl
+
+# Global route, repair on its parasitics, antennas and fill
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/lib/route.tcl flow/lib/corners.tcl
+	@echo "global route: $*"
+	BLOCK=$* OUT_DIR=$(CURDIR)/$(@D) STEP=global $(OPENROAD) -log $(@D)/logs/grt.log flow/lib/route.tcl
+
+# Detailed route on a fixed thread count
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/lib/route.tcl
+	@echo "detailed route: $*"
+	BLOCK=$* OUT_DIR=$(CURDIR)/$(@D) STEP=detailed NUM_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -log $(@D)/logs/route.log flow/lib/route.tcl
+
+# Final database, DEF, netlist and parasitics
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/route.odb flow/lib/final.tcl flow/lib/corners.tcl
+	@echo "final: $*"
+	BLOCK=$* OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) -log $(@D)/logs/final.log flow/lib/final.tcl
+
+# Stream the GDS from the kit's cell and SRAM layouts
+$(BUILD)/acq_channel/final.gds: $(BUILD)/acq_channel/final.def flow/lib/gds.py
+	@echo "gds: acq_channel"
+	$(KLAYOUT) -rd def_file=$< -rd top_cell=acq_channel -rd out_file=$@ -r flow/lib/gds.py > $(@D)/logs/gds.log 2>&1 \
+	  || { tail -n 5 $(@D)/logs/gds.log; exit 1; }
+
+$(BUILD)/acq_top/final.gds: $(BUILD)/acq_top/final.def $(BUILD)/acq_channel/final.gds $(BUILD)/acq_channel/views/acq_channel.lef flow/lib/gds.py
+	@echo "gds: acq_top"
+	$(KLAYOUT) -rd def_file=$< -rd top_cell=acq_top -rd out_file=$@ \
+	  -rd block_gds=$(BUILD)/acq_channel/final.gds -rd block_lef=$(BUILD)/acq_channel/views/acq_channel.lef \
+	  -r flow/lib/gds.py > $(@D)/logs/gds.log 2>&1 || { tail -n 5 $(@D)/logs/gds.log; exit 1; }
+
+# Views of the channel, one corner a session
+CHANNEL_VIEWS := $(addprefix $(BUILD)/acq_channel/views/acq_channel,.lef _slow.lib _typ.lib _fast.lib)
+$(CHANNEL_VIEWS) &: $(BUILD)/acq_channel/final.odb flow/lib/views.tcl constraints/acq_channel.func.sdc
+	@mkdir -p $(BUILD)/acq_channel/views
+	for corner in slow typ fast; do \
+	  echo "views: acq_channel $$corner"; \
+	  BLOCK=acq_channel OUT_DIR=$(CURDIR)/$(BUILD)/acq_channel CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD)/acq_channel/logs/views_$$corner.log flow/lib/views.tcl || exit 1; \
+	done
+
+# Sign-off of each level, the channel first
+acq_channel-signoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS)
+	signoff run signoff/acq_channel.toml
+
+acq_top-signoff: $(BUILD)/acq_top/final.gds
+	signoff run signoff/acq_top.toml
