@@ -191,12 +191,14 @@ if {$step eq "global"} {
   puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
   # Repair what antennas remain and route those nets again
+  # A rerouted net can break the rule anew, so this repeats up to three rounds
   set antenna_text [sta::redirect_string_begin; check_antennas; sta::redirect_string_end]
   puts $antenna_text
   if {![regexp {Found (\d+) net violations} $antenna_text -> antenna_nets]} {
     error "route: check_antennas gave no count"
   }
-  if {$antenna_nets > 0} {
+  for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+    puts "route: antenna round $round for $antenna_nets nets"
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     detailed_placement
@@ -206,7 +208,9 @@ if {$step eq "global"} {
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
     set antenna_text [sta::redirect_string_begin; check_antennas; sta::redirect_string_end]
     puts $antenna_text
-    regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
+    if {![regexp {Found (\d+) net violations} $antenna_text -> antenna_nets]} {
+      error "route: check_antennas gave no count"
+    }
   }
 
   # Count the router's markers
