@@ -24,8 +24,9 @@ test-latency:
 	sh tests/latency.sh
 
 # Draw the committed layout pictures
-pictures: $(BUILD)/acq_channel/place.odb
+pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def
 	klayout -zz -rd def_file=$(BUILD)/acq_channel/place.def -rd image=doc/images/acq_channel_placed.png -rd size=600 -r scripts/layout_image.py
+	klayout -zz -rd def_file=$(BUILD)/acq_channel/final.def -rd image=doc/images/acq_channel_routed.png -rd size=600 -r scripts/layout_image.py
 
 # Build both levels to GDS and sign them off, the channel first, then run the own checks
 signoff: acq_channel-signoff acq_top-signoff

@@ -3,3 +3,6 @@ r01,e1c3931,acq_channel,synthesis,,,,,,250508,15860 cells without buffers and ti
 r01,e1c3931,acq_top,synthesis,,,,,,177915,9870 cells without buffers and ties
 r02,c60e2ac,acq_channel,placement,0.007,0.000,-0.253,,,,slow corner with OCV and scan; hold with ideal clocks; 52.0% at floorplan and 54.1% placed
 r02,c60e2ac,acq_top,placement,0.982,0.000,0.331,,,,partitions from the placed abstract
+r04,9ded77b,acq_channel,cts,-0.108,-0.165,0.015,,,,after repair at slow and fast
+r04,9ded77b,acq_channel,global route,-0.162,-4.651,0.061,0,,,after repair and fill
+r04,9ded77b,acq_channel,final,0.131,0.000,0.034,0,0,377575,extracted; area is standard cells without the SRAMs

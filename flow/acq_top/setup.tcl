@@ -10,15 +10,16 @@ set blackboxes {acq_channel}
 # Floorplan
 # The partitions sit in a row 20 um above the south edge, with 30 um west of partition 0 and 30 um between
 # neighbours, so the core is 30 + 4 x (partition width + 30) - 30 um wide, rounded up to ten sites. The north
-# band above them takes the top logic at 25% of its area, and is never lower than 150 um so that the
-# partitions' north pins have room. At 40% the band's global route overflowed on Metal3 and Metal5, because
-# the band also carries every wire to the partitions' north pins, and only TopMetal1 and TopMetal2 pass
-# over the partitions.
+# band's height is set by its horizontal wiring rather than by its cells. The configuration buses run from
+# the register file at the west end to every channel, the FIFO words to the arbiter at the centre, and the
+# status words back, which asks for several hundred horizontal tracks across the middle of the band. Metal3
+# and Metal5 give about 3 tracks per um there after the grid and the derating, and a 165 um band overflowed
+# over the partitions, where only TopMetal2 is open, so the band is at least 360 um high.
 set partition_master acq_channel
 set partition_gap 30.0
 set partition_row_y 20.0
-set band_utilization 25.0
-set band_min_height 150.0
+set band_utilization 40.0
+set band_min_height 360.0
 # Keep the core 2 um inside the die, because rails and straps on a core edge stick out of the die
 set core_margin 2.0
 set extra_lefs [list $::env(OUT_DIR)/../acq_channel/views/acq_channel.lef]
