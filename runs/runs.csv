@@ -6,3 +6,4 @@ r02,c60e2ac,acq_top,placement,0.982,0.000,0.331,,,,partitions from the placed ab
 r04,9ded77b,acq_channel,cts,-0.108,-0.165,0.015,,,,after repair at slow and fast
 r04,9ded77b,acq_channel,global route,-0.162,-4.651,0.061,0,,,after repair and fill
 r04,9ded77b,acq_channel,final,0.131,0.000,0.034,0,0,377575,extracted; area is standard cells without the SRAMs
+r05,9ded77b,acq_channel,signoff,0.131,0.000,0.034,0,0,377575,SIGNOFF PASS; IR drop 0.16%; skew 0.48 ns

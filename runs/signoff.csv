@@ -1,0 +1,16 @@
+name,figure,value
+acq_channel,bench_channel_msps,940.1
+acq_channel,bench_stop_ack_cycles,23
+acq_channel,cell_area_um2,377575
+acq_channel,core_area_um2,1.83508e+06
+acq_channel,die_area_um2,1.85161e+06
+acq_channel,excepted_endpoints,384
+acq_channel,exceptions,8
+acq_channel,hold_slack_ns,0.034195
+acq_channel,max_delays_ns,3.404
+acq_channel,period_ns,8.51
+acq_channel,power_mw,33.9557
+acq_channel,setup_slack_ns,0.131368
+acq_channel,synth_cells,17542
+acq_channel,timed_endpoints,13138
+acq_channel,wire_length_um,1.34186e+06

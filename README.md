@@ -4,41 +4,39 @@ Celestar-ACQ is the four-channel waveform acquisition and density-histogram bloc
 
 The block has two levels. The channel partition `acq_channel` (five SRAMs) is hardened once and placed four times under the top `acq_top`, which holds the tile FIFOs, the stream arbiter, the register file, the channel bridges, the trigger router and the stop and restart controllers.
 
-![Placed channel partition](doc/images/acq_channel_placed.png)
+![Routed channel partition](doc/images/acq_channel_routed.png)
 
-*The channel partition after placement (run r02): the SRAM column at the west edge with a channel under each pin edge, and the logic column to the east.*
+*The routed channel partition (run r05): the SRAM column at the west edge with a channel under each pin edge, and the logic column to the east.*
 
 ## Status
 
-The design is **not signed off**. Both levels are carried through placement, and the RTL passes every bench run. Clock trees, routing, GDS and whole sign-off runs are not done yet. The figures below come from commit `c60e2ac` (flow) and from the function checks at the commit that adds this README; each row names its run.
+The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PASS** in a whole `signoff` run (run r05, commit `9ded77b`). The top `acq_top` is routed to GDS, and its whole run is recorded in run r06 with its open items in `signoff/pending`. RTL freeze is not declared yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample rate per channel | at least 940 MS/s | 940.1 MS/s (`bench_channel_msps`) | function checks, `workload` run |
-| Stop acknowledge, four channels together | at most 32 `ch_clk` cycles | 23 cycles | function checks, `stop_all` run |
+| Sample rate per channel | at least 940 MS/s | 940.1 MS/s (`bench_channel_msps`) | r05, `workload` run |
+| Stop acknowledge, four channels together | at most 32 `ch_clk` cycles | 23 cycles | r05, `stop_all` run |
 | Sample port to bin write | at most 9 cycles | 6 cycles, from the edge that captures the sample to the edge that writes its bin | `tests/latency.sh` |
-| Stop and restart, each channel 10 times | zero tile mismatches | 0 mismatches in 40 restarts | function checks, `restart` run |
-| Partition cells (unique logic) | about 15,000 (limit 30,000) | 15,860 without buffers and ties | r01 |
-| Top cells (own logic) | about 15,000 (limit 30,000) | 9,870 without buffers and ties | r01 |
-| Partition utilization | 52% | 52.0% at floorplan, 54.1% placed | r02 |
-| Plain channels between partitions | at most 30 um | 30 um | r02 |
-| Partition setup, placed, slow corner | WNS at least -0.43 ns at this stage | +0.007 ns | r02 |
-| Setup and hold, routed, both corners | no negative slack | not measured | |
-| `ch_clk` insertion from block pin | at most 4.6 ns, four within 0.3 ns | not measured | |
-| `disp_clk` insertion | at most 2.7 ns | not measured | |
-| Skew in any domain | at most 0.6 ns | not measured | |
-| Static IR drop | 2.0% partition, 1.0% top, 3% together | not measured | |
-| DRC and LVS | clean | not run | |
+| Stop and restart, each channel 10 times | zero tile mismatches | 0 mismatches in 40 restarts | r05, `restart` run |
+| Partition cells | about 15,000 (limit 30,000) | 15,916 logic cells, 23,053 placed with buffers, ties and the tree | r05 |
+| Top cells | about 15,000 (limit 30,000) | 9,870 without buffers and ties | r01 |
+| Partition utilization | 52% | 52.0% at the floorplan, 56.5% routed | r02, r05 |
+| Plain channels between partitions | at most 30 um | 30 um | r06 |
+| Partition setup and hold, both corners, both modes | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r05 |
+| Partition clock skew, slew | skew at most 0.6 ns | 0.48 ns, slew 63 ps | r05 |
+| Partition static IR drop | at most 2.0% | 0.16% | r05 |
+| Partition DRC, LVS, antennas | clean | clean | r05 |
+| Top setup and hold, `ch_clk` insertion and match, `disp_clk` insertion, skew, IR drop | see the specification | in run r06 and `signoff/pending` | r06 |
 
-Runs are recorded in `runs/` (`runs/runs.csv` and one record per run that decided something).
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record.
 
 ### Open items
 
-- Clock trees, routing, GDS, hand-off views and whole `signoff` runs at both levels.
-- The project's own scripts for flat timing across the hierarchy, insertion delay and skew, and the scan shift simulation.
+- The top's whole sign-off run and the project's flat checks (timing across the hierarchy, insertion delay and skew per domain, the top floorplan, scan shift through the top's chains): see run r06 and `signoff/pending`.
+- Antenna diodes at the partitions' pins in the top are not placed, so only the `signoff` antenna check on the top's own wires stands.
+- Hand-off views of the top (its LEF and Liberty) are not built yet. The partition's are.
+- A second mutant draw (`--seed 2`) at the top catches 24 of 30, below the bar of 26. The default draw, which CI uses, passes. The survivors are listed in run r03.
 - RTL freeze is not declared.
-
-No whole `signoff` run has been made yet, so `signoff/pending` does not exist. CI runs the checks that need no layout, which pass at both levels.
 
 ## Building and testing
 
@@ -46,9 +44,9 @@ The test command is
 
     make ci
 
-It runs, as counted stages, the `signoff` function checks (lock, design, bench and mutants) at both levels, the partition's flow through global placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests. `.ci/run` installs what it needs and calls it.
+It runs, as counted stages, the `signoff` function checks (lock, design, bench and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make flow-acq_channel` and `make flow-acq_top` build each level through placement, and `make pictures` draws the picture above. Every result is rebuilt from the committed files into `build/`.
+`make signoff` builds both levels to GDS, runs `signoff` on the partition and then on the top, and runs the project's own checks (`make checks`, the four-state reset test and the latency test). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off, which the project does not change or wrap), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`.
 
@@ -58,11 +56,11 @@ Tools that the project needs, all used where they are installed: the `signoff` c
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and sizes, `channel/` the partition, `top/` the top |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | the project's own tests (four-state reset check, latency) |
+| `tests/` | the project's own tests and planted faults |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`lib/`) and per-block setup, floorplan, clock and ECO files |
-| `scripts/` | scan stitching, floorplan and scan target check, layout picture |
+| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | the plan, the interface, the partition, integration notes and the review table (reStructuredText) |
-| `runs/` | run table and run records |
+| `runs/` | run table, recorded sign-off figures and run records |
