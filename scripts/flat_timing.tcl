@@ -109,7 +109,7 @@ puts "flat_timing: [llength [all_clocks]] clocks, propagated"
 result [expr {[llength [all_clocks]] == 6}] "6 clocks in the $mode constraints ([llength [all_clocks]] found)"
 
 # Count the nets without parasitics
-# A driver with no net, such as an unused SRAM output, needs none
+# A driver with no net or with no load, such as an unused SRAM output or an unread input, needs none
 set annotation_report $report_dir/annotation_${mode}_$corner.txt
 report_parasitic_annotation -report_unannotated > $annotation_report
 set handle [open $annotation_report]
@@ -136,7 +136,10 @@ foreach line $annotation {
     } else {
       give_up "report_parasitic_annotation names $driver, which is neither pin nor port"
     }
-    if {$net ne ""} { incr unannotated }
+    if {$net eq ""} continue
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads > 0} { incr unannotated }
   }
 }
 if {$unannotated < 0 || $partial < 0 || $listed != $count} {

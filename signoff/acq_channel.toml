@@ -54,3 +54,11 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis, 
 scheme = "other"
 from = ["cfg_*", "mask_addr", "mask_data"]
 reason = "configuration and mask words from the apb domain, held over the top's bridge handshake and captured on cfg_load or mask_write, which the bridge raises only after its synchronized request"
+
+# The scan shift must see a flop that leaves its chain
+[[fault]]
+name = "scan_enable_cut"
+build = "tclsh tests/faults/scan_enable_cut.tcl"
+command = "LEVELS=acq_channel sh tests/scan_shift.sh"
+says = "FAIL  chain"
+needs = ["build/acq_channel/final.v"]

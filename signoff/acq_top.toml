@@ -48,10 +48,10 @@ says = "X_AFTER_RESET FAIL"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_ch*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after synthesis, and functional mode holds scan_en and test_mode low"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis, which rewires the partitions' scan inputs to the end of each channel's top segment, and functional mode holds scan_en and test_mode low"
 
 # Inputs that no register reads
 [[allow]]
@@ -96,3 +96,27 @@ reason = "tile FIFO words, written before the Gray write pointer that makes them
 scheme = "other"
 from = ["cfg_*", "mask_addr", "mask_data"]
 reason = "configuration and mask words held over the bridge handshake, captured inside the partition on cfg_load or mask_write, which the bridge raises only after its synchronized request"
+
+# The flat timing must see the partition's parasitics in every placement
+[[fault]]
+name = "heavy_partition_parasitics"
+build = "tclsh tests/faults/heavy_partition_parasitics.tcl"
+command = "MODE=func CORNER=slow sta -no_init -exit scripts/flat_timing.tcl"
+says = "FAIL  setup func slow"
+needs = ["build/acq_channel/final.v", "build/acq_channel/final_slow.spef", "build/acq_top/final.v", "build/acq_top/final_slow.spef"]
+
+# The clock report must see one channel's insertion apart from the others
+[[fault]]
+name = "delay_channel_clock"
+build = "tclsh tests/faults/delay_channel_clock.tcl"
+command = "sta -no_init -exit scripts/clock_report.tcl"
+says = "FAIL  channel mean insertions"
+needs = ["build/acq_channel/final.v", "build/acq_channel/final_slow.spef", "build/acq_top/final.v", "build/acq_top/final_slow.spef"]
+
+# The top floorplan check must see a channel wider than 30 um
+[[fault]]
+name = "widen_channel"
+build = "openroad -no_init -no_splash -exit tests/faults/widen_channel.tcl"
+command = "ODB=build/acq_top/final.odb SETUP=flow/acq_top/setup.tcl openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl"
+says = "FAIL  channel between u_ch1 and u_ch2"
+needs = ["build/acq_top/final.odb"]
