@@ -887,9 +887,16 @@ module acq_tb;
   end
 
   task automatic power_on();
-    // Assert the resets with a falling edge ahead of the first clock edge,
-    // so that every register starts from its reset value whatever it held
+    // Pulse the resets twice, the first time ahead of the first clock edge.
+    // A reset that a synchronizer flop drives falls with an edge only if
+    // that flop was released in between, whatever the flops held at start.
     #0.2;
+    apb_rst_n = 1'b0;
+    disp_rst_n = 1'b0;
+    #100;
+    apb_rst_n = 1'b1;
+    disp_rst_n = 1'b1;
+    #200;
     apb_rst_n = 1'b0;
     disp_rst_n = 1'b0;
     adc_stop_req = 4'd0;
