@@ -77,26 +77,36 @@ Port timing is given in :doc:`plan` (Constraints) and counts from the mean arriv
 Channel clock insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, at the slow corner. The limit is 4.6 ns, with the four channels within 0.3 ns of each other.
+Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, at the slow corner with 5% OCV (run r06, the routed top of commit ``77d2d24``, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns, with the four channels within 0.3 ns of each other. The figures will move when the top is routed again.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
      - Clock pin
-     - Insertion delay
+     - Minimum (ns)
+     - Mean (ns)
+     - Maximum (ns)
    * - 0
      - ``ch_clk0``
-     - given in the run records of the routed top
+     - 2.050
+     - 2.369
+     - 2.714
    * - 1
      - ``ch_clk1``
-     - given in the run records of the routed top
+     - 2.190
+     - 2.385
+     - 2.712
    * - 2
      - ``ch_clk2``
-     - given in the run records of the routed top
+     - 2.020
+     - 2.374
+     - 2.717
    * - 3
      - ``ch_clk3``
-     - given in the run records of the routed top
+     - 1.754
+     - 2.361
+     - 2.739
 
 ADC stop handshake
 ------------------

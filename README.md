@@ -10,7 +10,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PASS** in a whole `signoff` run (run r05, commit `9ded77b`). The top `acq_top` is routed to GDS, and its whole run is recorded in run r06 with its open items in `signoff/pending`. RTL freeze is not declared yet.
+The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PASS** in a whole `signoff` run (run r05, commit `9ded77b`). The top `acq_top` is routed to GDS (run r06, commit `77d2d24`) and passes LVS, routing, antennas, IR drop, crossings and most other checks of its whole run, with its misses listed in `signoff/pending`. RTL freeze is not declared yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,13 +26,20 @@ The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PA
 | Partition clock skew, slew | skew at most 0.6 ns | 0.48 ns, slew 63 ps | r05 |
 | Partition static IR drop | at most 2.0% | 0.16% | r05 |
 | Partition DRC, LVS, antennas | clean | clean | r05 |
-| Top setup and hold, `ch_clk` insertion and match, `disp_clk` insertion, skew, IR drop | see the specification | in run r06 and `signoff/pending` | r06 |
+| Flat setup and hold across the hierarchy, both modes and corners | no negative slack | setup +0.602 ns (slow), hold +0.164 ns (slow) and +0.034 ns (fast) | r06, `scripts/flat_timing.tcl` |
+| Top setup and hold through the partition's views | no negative slack | setup passes; hold -0.240 ns at the partitions' sample pins (open) | r06 |
+| `ch_clk` insertion from the block pin | at most 4.6 ns | 2.739 ns at most | r06, `scripts/clock_report.tcl` |
+| Four channels' insertion match | within 0.3 ns | 0.024 ns | r06 |
+| `disp_clk` insertion | at most 2.7 ns | 1.027 ns | r06 |
+| Skew in any domain | at most 0.6 ns | `ch_clk0` 0.665, `ch_clk1` 0.522, `ch_clk2` 0.697, `ch_clk3` 0.984, `disp_clk` 0.043, `apb_clk` 0.201 ns (three open) | r06 |
+| Scan chains | every chain shifts | 2 partition chains of 1,371 flops, 10 top chains | r05, r06, `tests/scan_shift.sh` |
 
 Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record.
 
 ### Open items
 
-- The top's whole sign-off run and the project's flat checks (timing across the hierarchy, insertion delay and skew per domain, the top floorplan, scan shift through the top's chains): see run r06 and `signoff/pending`.
+- The top's sign-off misses of run r06, each in `signoff/pending` with its figure and cause: hold at the partitions' sample pins through the partition's view (the flat timing of the same layout passes), six pins over the capacitance limit, the partitions' scan inputs in the equivalence checks, and gate-level runs from random starts (a bench fault, fixed after the run and not yet repeated at the top).
+- Skew within `ch_clk0`, `ch_clk2` and `ch_clk3` (up to 0.984 ns against 0.6 ns), because the top's own channel flops are clocked before the partition's latest flops.
 - Antenna diodes at the partitions' pins in the top are not placed, so only the `signoff` antenna check on the top's own wires stands.
 - Hand-off views of the top (its LEF and Liberty) are not built yet. The partition's are.
 - A second mutant draw (`--seed 2`) at the top catches 24 of 30, below the bar of 26. The default draw, which CI uses, passes. The survivors are listed in run r03.
