@@ -98,3 +98,16 @@ Per-channel insertion at the slow corner, for the deserializer owners:
      - 1.754
      - 2.361
      - 2.739
+
+Repeat of the logic checks
+--------------------------
+
+After the bench's power-on fix and the ``[[inserted]]`` hold on the partitions' scan inputs, ``signoff run signoff/acq_top.toml --only gatesim,equiv,rtl`` on the same layout (run ``r07``, commit ``13bf67d``) passed all three:
+
+.. code-block:: text
+
+   equiv    compared only with scan_en = 0, test_mode = 0, u_ch*/scan_in* = 0; 6 of 6 items pass
+   rtl      6 of 6 items pass
+   gatesim  22 of 22 runs pass, on the synthesized and the final netlist, from three random starts and from all ones
+
+Its only failures were the pending rows that these three checks had left stale, which are removed.

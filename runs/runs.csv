@@ -9,3 +9,4 @@ r04,9ded77b,acq_channel,final,0.131,0.000,0.034,0,0,377575,extracted; area is st
 r05,9ded77b,acq_channel,signoff,0.131,0.000,0.034,0,0,377575,SIGNOFF PASS; IR drop 0.16%; skew 0.48 ns
 r06,77d2d24,acq_top,global route,0.539,0.000,-0.012,0,,,360 um band; 150 um and 165 um bands overflowed
 r06,77d2d24,acq_top,final,0.696,0.000,-0.142,0,0,,sign-off hold through the partition view -0.240 ns at slow; flat hold +0.164 ns (slow) and +0.034 ns (fast)
+r07,13bf67d,acq_top,signoff gatesim equiv rtl,,,,,,,all three pass on the r06 layout

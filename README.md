@@ -10,7 +10,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PASS** in a whole `signoff` run (run r05, commit `9ded77b`). The top `acq_top` is routed to GDS (run r06, commit `77d2d24`) and passes LVS, routing, antennas, IR drop, crossings and most other checks of its whole run, with its misses listed in `signoff/pending`. RTL freeze is not declared yet.
+The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PASS** in a whole `signoff` run (run r05, commit `9ded77b`). The top `acq_top` is routed to GDS (run r06, commit `77d2d24`) and passes LVS, routing, antennas, IR drop, crossings, equivalence and gate-level simulation (runs r06 and r07), with its misses listed in `signoff/pending`. RTL freeze is not declared yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff
 
 ### Open items
 
-- The top's sign-off misses of run r06, each in `signoff/pending` with its figure and cause: hold at the partitions' sample pins through the partition's view (the flat timing of the same layout passes), six pins over the capacitance limit, the partitions' scan inputs in the equivalence checks, and gate-level runs from random starts (a bench fault, fixed after the run and not yet repeated at the top).
+- The top's sign-off misses of run r06, each in `signoff/pending` with its figure and cause: hold at the partitions' sample pins through the partition's view (the flat timing of the same layout passes), and six pins over the capacitance limit. The equivalence, RTL and gate-level checks that also failed in r06 pass on the same layout in run r07.
 - Skew within `ch_clk0`, `ch_clk2` and `ch_clk3` (up to 0.984 ns against 0.6 ns), because the top's own channel flops are clocked before the partition's latest flops.
 - Antenna diodes at the partitions' pins in the top are not placed, so only the `signoff` antenna check on the top's own wires stands.
 - Hand-off views of the top (its LEF and Liberty) are not built yet. The partition's are.
