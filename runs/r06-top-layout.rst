@@ -36,7 +36,7 @@ The band carries every horizontal bus of the top: the configuration from the reg
 Sign-off
 --------
 
-The routed top passes lock, design, size, structure, crossings, placement, grid, antenna, routing, macros, bench, coverage, mutants, parasitics, corners, clocks, constrained, exceptions, sdc, power, IR drop (within the top's 1.0% share) and LVS. It fails:
+The routed top passes lock, design, size, structure, crossings, placement, grid, antenna, routing, macros, bench, coverage, mutants, parasitics, corners, clocks, constrained, exceptions, sdc, power, IR drop (0.19% on VDD and 0.10% on VSS, within the top's 1.0% share) and LVS. The kit's main DRC rules and four of the six extra rule sets found nothing. The two other extra rule sets had run for over 40 minutes on one core each and had not finished when the session stopped, so the top's DRC verdict is not known. It fails:
 
 .. code-block:: text
 

@@ -24,8 +24,10 @@ The design is **not signed off**. The partition `acq_channel` gives **SIGNOFF PA
 | Plain channels between partitions | at most 30 um | 30 um | r06 |
 | Partition setup and hold, both corners, both modes | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r05 |
 | Partition clock skew, slew | skew at most 0.6 ns | 0.48 ns, slew 63 ps | r05 |
-| Partition static IR drop | at most 2.0% | 0.16% | r05 |
+| Static IR drop | 2.0% partition, 1.0% top, 3% together | partition 0.16% (r05), top 0.19% (r06), 0.35% together | r05, r06 |
 | Partition DRC, LVS, antennas | clean | clean | r05 |
+| Top LVS, antennas, routing | clean | clean | r06 |
+| Top DRC | clean | main rules and four of the six extra rule sets clean; two extra sets had not finished at the stop | r06 |
 | Flat setup and hold across the hierarchy, both modes and corners | no negative slack | setup +0.602 ns (slow), hold +0.164 ns (slow) and +0.034 ns (fast) | r06, `scripts/flat_timing.tcl` |
 | Top setup and hold through the partition's views | no negative slack | setup passes; hold -0.240 ns at the partitions' sample pins (open) | r06 |
 | `ch_clk` insertion from the block pin | at most 4.6 ns | 2.739 ns at most | r06, `scripts/clock_report.tcl` |
