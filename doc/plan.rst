@@ -327,7 +327,7 @@ The four partitions sit side by side, all R0, in a row 20 um above the south edg
 
    4 x partition width + 4 x 30 um,
 
-which was 4 x 1,440 + 120 = 5,880 um for the first cut. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic: each channel's controller, reset synchronizer, bridge and tile FIFO above its own partition, the APB slave, register file and trigger router at the west end, and the stream arbiter at the north centre. The band's height follows from the top's cell area at its first synthesis, and the top's run records give it. The top routes signals up to TopMetal2.
+which was 4 x 1,440 + 120 = 5,880 um for the first cut. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic: each channel's controller, reset synchronizer, bridge and tile FIFO above its own partition, the APB slave, register file and trigger router at the west end, and the stream arbiter at the north centre. The band's height follows from its horizontal wiring rather than from its cells. The configuration buses run from the register file at the west end to every channel (79 bits each), the FIFO words to the arbiter at the centre (67 bits each) and the status words back, so several hundred horizontal tracks are needed across the middle of the band. Metal3 and Metal5 give about 3 tracks per um there after the grid and the router's derating, and only TopMetal2 passes over the partitions. A band of 150 or 165 um overflowed in global routing, and one of 360 um routed with no overflow (run r06), which gives a core of 5,131.2 x 1,859.8 um. The top routes signals up to TopMetal2.
 
 .. list-table::
    :header-rows: 1
