@@ -6,7 +6,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ![Routed channel partition](doc/images/acq_channel_routed.png)
 
-*The routed channel partition (run r05): the SRAM column at the west edge with a channel under each pin edge, and the logic column to the east.*
+*The routed channel partition (run r04): the SRAM column at the west edge with a channel under each pin edge, and the logic column to the east.*
 
 ## Status
 
@@ -45,6 +45,7 @@ Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff
 - Antenna diodes at the partitions' pins in the top are not placed, so only the `signoff` antenna check on the top's own wires stands.
 - Hand-off views of the top (its LEF and Liberty) are not built yet. The partition's are.
 - A second mutant draw (`--seed 2`) at the top catches 24 of 30, below the bar of 26. The default draw, which CI uses, passes. The survivors are listed in run r03.
+- `make signoff` has not yet run end to end from a clean checkout. Each level was built through its make targets in one build tree (runs r04 and r06).
 - RTL freeze is not declared.
 
 ## Building and testing
