@@ -68,3 +68,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_channel_msps"
 min = 940
+
+# Outline at RTL freeze: four partitions in a row with 30 um channels, the south strip and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 9600000
