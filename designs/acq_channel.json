@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=window", "+test=mask", "+test=resets", "+test=backpressure", "+test=apb_stop", "+test=overlap", "+test=stop_all", "+test=triggers", "+test=commit", "+test=restart"]
+    "plusargs": ["+test=workload", "+test=window", "+test=mask", "+test=resets", "+test=backpressure", "+test=apb_stop", "+test=overlap", "+test=stop_all", "+test=triggers", "+test=commit", "+test=restart", "+test=test_mode"]
   },
   "spec": "doc/partition.rst",
   "model": "tb/acq_model_pkg.sv",

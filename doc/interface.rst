@@ -175,6 +175,8 @@ Every clock is asynchronous to every other. Each domain has one reset, asserted 
 
 Each domain leaves reset on the third rising edge of its clock after its reset input rises. The apb domain's reset input is ``apb_rst_n``, and an APB transfer whose setup phase comes earlier is held with wait states until then.
 
+While ``test_mode`` is 1, every reset synchronizer passes its reset input straight through, so that the tester controls each asynchronous reset. Each domain then leaves reset as its reset input rises, and an APB transfer held over the apb reset completes three ``apb_clk`` cycles sooner than in functional mode. A channel restart's hold then no longer reaches the partition, whose reset is ``apb_rst_n`` alone. Every clock gate passes its clock while ``test_mode`` is 1. ``test_mode`` changes only while both resets are asserted or the block is idle.
+
 No port accepts a transfer while the logic behind it is in reset. During the apb reset ``apb_pready``, ``trig_in_ack`` and ``trig_out_req`` are 0. During the disp reset ``axis_tvalid`` is 0. While channel K is stopped or in reset its samples are discarded, its bridge answers with PSLVERR, and triggers routed to it are discarded.
 
 Channel operation
@@ -319,7 +321,7 @@ Triggers
 
 ``TRIG_OUT`` selects one channel, whose sweep starts are sent on ``trig_out_req``. Each sweep start raises ``trig_out_req`` if it is low and its acknowledge is low; otherwise it is dropped. ``trig_out_req`` falls when ``trig_out_ack`` rises.
 
-A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when every one of those links has acknowledged it, or at once when there are none. A link acknowledges an event as soon as its channel side sees it, whether or not the channel is armed. ``trig_in_ack`` falls after ``trig_in_req`` falls.
+A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when every one of those links has acknowledged it, or at once when there are none. A link acknowledges an event as soon as its channel side sees it, whether or not the channel is armed. The channel side takes the event through a two-stage synchronizer on its channel clock, so ``trig_in_ack`` rises no earlier than the second rising edge of each such channel's clock after ``trig_in_req`` rises, however slow that clock is. ``trig_in_ack`` falls after ``trig_in_req`` falls.
 
 A channel whose source is channel J starts a sweep on the sweep starts of channel J. These pass through the apb domain, and a start that arrives while the previous one is still in flight to that channel is dropped.
 

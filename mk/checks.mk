@@ -22,13 +22,13 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_$*.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|flat_timing|  )" $(CHECKS)/logs/flat_timing_$*.log; exit $$status
 
-# Measure insertion delay and skew at the slow corner
+# Measure insertion delay and skew, at the slow corner unless CORNER names another
 check-clocks:
 	@mkdir -p $(CHECKS)/logs
 	@echo "clock report: $${CORNER:-slow}"
-	@$(STA) scripts/clock_report.tcl > $(CHECKS)/logs/clock_report.log 2>&1; \
+	@$(STA) scripts/clock_report.tcl > $(CHECKS)/logs/clock_report_$${CORNER:-slow}.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|clock_report|flat_timing: (session|linked)|ch_clk|disp_clk|apb_clk|clock|Clock)" \
-	  $(CHECKS)/logs/clock_report.log; exit $$status
+	  $(CHECKS)/logs/clock_report_$${CORNER:-slow}.log; exit $$status
 
 # Check the top's floorplan
 check-top-floorplan:

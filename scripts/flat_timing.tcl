@@ -167,6 +167,37 @@ foreach {check side} {setup max hold min} {
   result [expr {$worst >= 0.0}] [format "%s %s %s WNS %.3f ns TNS %.3f ns" $check $mode $corner $worst $total]
 }
 
+# Report recovery and removal slack: each asynchronous reset's release against its clock
+# OpenSTA puts these checks in the group "asynchronous", or in "path delay" where a reset pin has a bound
+foreach {check side} {recovery max removal min} {
+  set worst {}
+  foreach group {asynchronous {path delay}} {
+    if {$group ni [sta::path_group_names]} continue
+    foreach path [find_timing_paths -path_delay $side -path_group $group -group_path_count 5000 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      if {[$path check_role] ne $check} continue
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        give_up "$check: no slack on [get_full_name [get_property $path endpoint]] in $mode at $corner"
+      }
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+      break
+    }
+  }
+  if {![llength $worst]} {
+    # In shift every reset comes from its pin, and the shift constraints cut the reset pins for hold
+    if {$mode eq "shift" && $check eq "removal"} {
+      puts "flat_timing: removal shift $corner none timed, the reset pins are cut for hold in the shift constraints"
+      continue
+    }
+    give_up "$check: no asynchronous reset check in $mode at $corner"
+  }
+  lassign $worst slack from to
+  result [expr {$slack >= 0.0}] [format "%s %s %s worst slack %.3f ns, %s -> %s" $check $mode $corner $slack $from $to]
+}
+
 # Report the worst paths across a partition boundary
 set boundary [get_pins u_ch*/*]
 foreach {check side} {setup max hold min} {

@@ -40,6 +40,7 @@ module acq_tb;
   string   test_name;
   int      seed;
   real     ch_period;
+  real     ch_slow_half [4];
 
   // Clocks and resets
   logic [3:0] ch_clk;
@@ -74,6 +75,7 @@ module acq_tb;
   logic [3:0]         adc_stop_req;
   logic [3:0]         adc_stop_ack;
   logic [9:0]         scan_out;
+  logic               test_mode = 1'b0;
 
   acq_top dut (
     .ch_clk0(ch_clk[0]),
@@ -114,7 +116,7 @@ module acq_tb;
     .adc_stop_req(adc_stop_req),
     .adc_stop_ack(adc_stop_ack),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(10'd0),
     .scan_out(scan_out)
   );
@@ -125,16 +127,22 @@ module acq_tb;
   initial begin
     ch_period = 8.51;
     if (!$value$plusargs("period_ns=%f", ch_period)) ch_period = 8.51;
+    for (int k = 0; k < 4; k++) ch_slow_half[k] = 0.0;
   end
+
+  // Half period of channel K: the nominal one, or a slower one that a test sets
+  function automatic real ch_half(int k);
+    return (ch_slow_half[k] > 0.0) ? ch_slow_half[k] : ch_period / 2.0;
+  endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_channel_clock
     initial begin
       ch_clk[k] = 1'b0;
       #(0.37 + 1.93 * k);
       forever begin
-        #(ch_period / 2.0);
+        #(ch_half(k));
         if (ch_clock_on[k]) ch_clk[k] = 1'b1;
-        #(ch_period / 2.0);
+        #(ch_half(k));
         ch_clk[k] = 1'b0;
       end
     end
@@ -820,14 +828,24 @@ module acq_tb;
     end
   end
 
-  // One external trigger event; routed to the listed channels
+  // One external trigger event; routed to the listed channels, which are those with an
+  // external source and an open link. trig_in_ack waits until each link's channel side has
+  // seen the event through its two-stage synchronizer, so each listener's clock has risen
+  // at least twice since trig_in_req rose.
   task automatic external_trigger(bit [3:0] listeners);
     realtime limit;
+    int      edges [4];
     for (int k = 0; k < 4; k++) if (listeners[k]) boards[k].note_routed_event($realtime);
+    for (int k = 0; k < 4; k++) edges[k] = logs[k].size();
     trig_in_req = 1'b1;
     limit = $realtime + 3000.0;
     while (trig_in_ack !== 1'b1 && $realtime < limit) #1;
     if (trig_in_ack !== 1'b1) fail("trig_in_ack never rose");
+    else begin
+      for (int k = 0; k < 4; k++) begin
+        if (listeners[k] && logs[k].size() - edges[k] < 2) fail($sformatf("trig_in_ack rose after %0d rising edges of ch_clk%0d, before its link could take the event", logs[k].size() - edges[k], k));
+      end
+    end
     #37;
     trig_in_req = 1'b0;
     limit = $realtime + 3000.0;
@@ -1108,9 +1126,18 @@ module acq_tb;
       $display("[%0t] window: ch%0d DROPS %0d", $time, k, drops);
     end
 
-    // Saturation: one flat column pattern over 34 cycles per column
+    // Bins of 16 in byte 2 of bank 3's words, which the second sweep of each tile reads back
     valid_pct[0] = 100;
     body_mode[0] = BODY_FLAT;
+    flat_value[0] = 120;
+    commit_config(0, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 1, 0, 0));
+    gen_period[0] = 300;
+    gen_events[0] = 1;
+    wait_tiles(0, boards[0].tiles_checked + 2, 200000);
+    gen_events[0] = 0;
+
+    // Saturation: one flat column pattern over 34 cycles per column
+    flat_value[0] = 150;
     cfg = make_config(64, 192, 0, SOURCE_OWN, 0, 33, 0, 0, 0);
     commit_config(0, cfg);
     gen_period[0] = 128 * 34 + 200;
@@ -1508,6 +1535,17 @@ module acq_tb;
       #(4000 + 1000 * (i % 3));
       external_trigger(4'b0110);
     end
+
+    // A listener on a slow clock: trig_in_ack waits for its channel side
+    $display("[%0t] triggers: ch1 clocked at 5 MHz for three external events", $time);
+    @(negedge ch_clk[1]);
+    ch_slow_half[1] = 100.0;
+    for (int i = 0; i < 3; i++) begin
+      #4000;
+      external_trigger(4'b0110);
+    end
+    @(negedge ch_clk[1]);
+    ch_slow_half[1] = 0.0;
     wait_tiles(0, 6, 200000);
     reg_write(ADDR_TRIG_OUT, 32'h0);
     #2000;
@@ -1529,6 +1567,7 @@ module acq_tb;
 
   task automatic test_commit();
     config_t cfg;
+    int cut_before;
     $display("[%0t] commit: timebase change mid-tile, empty commit, half-only commit", $time);
     for (int k = 1; k < 4; k++) bring_up_channel(k, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 2, 0, 0), BODY_NORMAL, 300 + 23 * k);
     cfg = make_config(64, 192, 0, SOURCE_OWN, 0, 1, 1, 0, 0);
@@ -1578,6 +1617,17 @@ module acq_tb;
       $display("[%0t] commit: field step %0d committed on every channel", $time, step);
     end
     for (int k = 0; k < 4; k++) wait_tiles(k, boards[k].tiles_checked + 1, 200000);
+
+    // Columns of 4,201 cycles: a stop in the second column cuts a sweep with one column
+    cfg = committed[0];
+    cfg.decimation = 4200;
+    gen_period[0] = 1000;
+    commit_config(0, cfg);
+    cut_before = boards[0].sweeps_cut;
+    #((512 + 1000 + 6500) * ch_period);
+    stop_channel(0);
+    #2000;
+    if (boards[0].sweeps_cut != cut_before + 1) fail($sformatf("ch0 closed %0d cut sweeps after a stop in a long column", boards[0].sweeps_cut - cut_before));
   endtask
 
   task automatic test_restart();
@@ -1628,6 +1678,50 @@ module acq_tb;
     end
   endtask
 
+  // An apb reset with a read of ID whose setup phase falls inside the reset; wait states of the read
+  task automatic reset_with_held_read(bit in_test_mode, output int waits);
+    logic [31:0] rdata;
+    bit          error;
+    int          low [4];
+    int          high [4];
+    reg_drain();
+    test_mode = in_test_mode;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    fork
+      apb_access(0, ADDR_ID, 0, 0, rdata, error, waits, low, high);
+      begin
+        repeat (3) @(negedge apb_clk);
+        #3;
+        apb_rst_n = 1'b1;
+        apb_released_at = $realtime;
+      end
+    join
+    reset_register_model();
+    if (rdata !== 32'hAC51_0408 || error) fail($sformatf("read of ID held over the apb reset gave %h, error %0b, test_mode %0b", rdata, error, in_test_mode));
+    $display("[%0t] test_mode: read held over the apb reset, test_mode %0b: %0d wait states", $time, in_test_mode, waits);
+  endtask
+
+  // Test mode: each reset synchronizer passes its pin, so the apb domain leaves reset as apb_rst_n
+  // rises rather than on the third rising edge of apb_clk after it; functional mode follows again
+  task automatic test_test_mode();
+    int waits_functional;
+    int waits_test;
+    int waits_again;
+    logic [31:0] data;
+    $display("[%0t] test_mode: reset synchronizers pass their pins", $time);
+    reset_with_held_read(0, waits_functional);
+    reset_with_held_read(1, waits_test);
+    if (waits_functional - waits_test != 3) fail($sformatf("test_mode took %0d wait states off a read held over the apb reset, not 3", waits_functional - waits_test));
+    reset_with_held_read(0, waits_again);
+    if (waits_again != waits_functional) fail($sformatf("functional mode after test_mode held the read %0d wait states, before %0d", waits_again, waits_functional));
+    check_registers_after_reset();
+
+    // The block runs again in functional mode
+    bring_up_channel(1, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 0, 0, 0), BODY_NORMAL, 301);
+    wait_tiles(1, 1, 200000);
+  endtask
+
   // ------------------------------------------------------------------
   // Run
 
@@ -1665,6 +1759,7 @@ module acq_tb;
       "triggers":     test_triggers();
       "commit":       test_commit();
       "restart":      test_restart();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     #2000;
