@@ -1121,8 +1121,11 @@ module acq_tb;
     for (int k = 0; k < 4; k++) gen_events[k] = 0;
     #80000;
     for (int k = 0; k < 4; k++) begin
-      bridge_read(k, OFFSET_DROPS, drops, error);
-      if (!error && drops !== 32'(boards[k].drops_model)) fail($sformatf("ch%0d DROPS reads %0d, model %0d", k, drops, boards[k].drops_model));
+      for (int i = 0; i < 3; i++) begin
+        bridge_read(k, OFFSET_DROPS, drops, error);
+        if (!error && drops !== 32'(boards[k].drops_model)) fail($sformatf("ch%0d DROPS reads %0d, model %0d", k, drops, boards[k].drops_model));
+        #(100 + 37 * i);
+      end
       $display("[%0t] window: ch%0d DROPS %0d", $time, k, drops);
     end
 
@@ -1234,8 +1237,9 @@ module acq_tb;
     for (int k = 0; k < 4; k++) bring_up_channel(k, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 0, 0, 0), BODY_NORMAL, 300 + 13 * k);
     wait_tiles(0, 1, 200000);
 
-    // Channel restart alone
+    // Channel restart alone, with RUN read back from every channel while only ch1 is stopped
     stop_channel(1);
+    for (int k = 0; k < 4; k++) reg_check(channel_address(k, OFFSET_RUN));
     start_channel(1);
     $display("[%0t] resets: ch1 restarted", $time);
     wait_tiles(1, 2, 200000);
