@@ -6,6 +6,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 TIMED = /usr/bin/time -f "%e s, %M kB" -o $(@D)/logs
 
+# The channel's views, which the top's floorplan and the sign-off of both levels read
+CHANNEL_VIEWS := $(addprefix $(BUILD)/acq_channel/views/acq_channel,.lef _slow.lib _typ.lib _fast.lib _slow_arrivals.txt)
+
 COMMON_RTL := rtl/common/acq_pkg.sv $(filter-out rtl/common/acq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 CHANNEL_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))

@@ -62,7 +62,6 @@ $(BUILD)/acq_top/final.gds: $(BUILD)/acq_top/final.def $(BUILD)/acq_channel/fina
 	  -r flow/lib/gds.py > $(@D)/logs/gds.log 2>&1 || { tail -n 5 $(@D)/logs/gds.log; exit 1; }
 
 # Views of the channel, one corner a session
-CHANNEL_VIEWS := $(addprefix $(BUILD)/acq_channel/views/acq_channel,.lef _slow.lib _typ.lib _fast.lib _slow_arrivals.txt)
 $(CHANNEL_VIEWS) &: $(BUILD)/acq_channel/final.odb flow/lib/views.tcl constraints/acq_channel.func.sdc
 	@mkdir -p $(BUILD)/acq_channel/views
 	for corner in slow typ fast; do \
