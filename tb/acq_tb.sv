@@ -305,6 +305,7 @@ module acq_tb;
   bit      tile_open [4];
   int      tile_beats_seen [4];
   longint  beats_total;
+  int      last_packet_beats [4];
   realtime disp_reset_at;
 
   initial begin
@@ -374,6 +375,7 @@ module acq_tb;
         tile_beats_seen[k]++;
         if (axis_tlast) begin
           tile_open[k] = 0;
+          last_packet_beats[k] = open_beats[k].size();
           boards[k].packet(open_beats[k]);
           open_beats[k].delete();
         end else if (open_beats[k].size() > 1026) begin
@@ -1622,16 +1624,17 @@ module acq_tb;
     end
     for (int k = 0; k < 4; k++) wait_tiles(k, boards[k].tiles_checked + 1, 200000);
 
-    // Columns of 4,201 cycles: a stop in the second column cuts a sweep with one column
+    // Columns of 4,201 cycles: a stop in the fifth column cuts a sweep with one data beat of four columns
     cfg = committed[0];
     cfg.decimation = 4200;
     gen_period[0] = 1000;
     commit_config(0, cfg);
     cut_before = boards[0].sweeps_cut;
-    #((512 + 1000 + 6500) * ch_period);
+    #((512 + 1000 + 17500) * ch_period);
     stop_channel(0);
     #2000;
     if (boards[0].sweeps_cut != cut_before + 1) fail($sformatf("ch0 closed %0d cut sweeps after a stop in a long column", boards[0].sweeps_cut - cut_before));
+    if (last_packet_beats[0] < 3) fail($sformatf("ch0 cut its sweep after four columns of 4,201 cycles with %0d beats, without their data beat", last_packet_beats[0]));
   endtask
 
   task automatic test_restart();
