@@ -19,3 +19,4 @@ r11,b57272a,acq_top,patch,1.221,0.000,0.060,0,0,,extracted: 226 resizes; hold 0.
 r11,b57272a,acq_top,final,1.055,0.000,0.065,0,0,,flat: hold +0.226 ns (slow) +0.062 ns (fast); skew 0.508 to 0.527 ns
 r11,b57272a,acq_top,signoff,1.055,0.000,0.065,0,0,302040,28 checks pass; drc slack electrical fail only on stale pending rows; record had no row; IR 0.58%
 r12,3b47dee,both,make signoff (clean checkout),1.055,0.000,0.065,0,0,,SIGNOFF PASS acq_channel and acq_top; own checks pass; recorded
+r13,a8309a3,both,make -j2 signoff --release (clean checkout),,,,,,,stopped: top floorplan started before the channel's views existed (ORD-0001); Makefile fixed in 4a7b09b
