@@ -6,25 +6,38 @@ Celestar-ACQ is delivered as one hard block, ``acq_top``, which contains four pl
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout (``make views``), at both levels.
+``make signoff`` builds both levels from a clean checkout, signs them off and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
+   * - Database
+     - ``final.odb``, ``final.def``
+     - Routed OpenROAD database and its DEF
    * - GDS
-     - Routed layout of ``acq_channel`` and of ``acq_top``
+     - ``final.gds``
+     - Routed layout; the top's GDS holds the partition's
    * - LEF
+     - ``acq_channel.lef``, ``acq_top.lef``
      - Abstract with pins, obstructions and supply straps
    * - Liberty
-     - Timing model per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V)
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - Timing model per corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written in a session of its own
    * - Netlist
+     - ``final.v``
      - Verilog gate-level netlist, with scan stitched
    * - SPEF
-     - Extracted parasitics of the routed database
+     - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - Extracted parasitics of the routed database per corner
    * - SDC
-     - Constraints per mode, ``func`` and ``shift``
+     - ``*.func.sdc``, ``*.shift.sdc``
+     - Constraints per mode
+   * - Insertion delays
+     - ``insertion_delays.txt`` (top)
+     - Per-channel clock insertion at the slow and fast corners, with the clock report that measured them
 
 Pins
 ----
@@ -70,43 +83,65 @@ Clocks
      - system controller
      - west edge
 
-The six clocks are asynchronous to each other, and the block needs no phase relation between them. A channel clock may stop only as the ADC stop handshake below allows, or while the channel is stopped by APB. In scan shift you drive every clock pin with the 25 MHz tester clock.
+The six clocks are asynchronous to each other, and the block needs no phase relation between them. ``disp_clk`` and ``apb_clk`` must run whenever the block is in use. A channel clock may stop only while its ``adc_stop_ack[K]`` is high, as the ADC stop handshake below allows. While a channel is stopped by ``RUN`` its clock must keep running, because its restart is decided on that clock. In scan shift you drive every clock pin with the 25 MHz tester clock.
 
-Port timing is given in :doc:`plan` (Constraints) and counts from the mean arrival of the clock at the block's port registers. The sample ports assume that each deserializer launches its data with the same insertion delay as the block's ``ch_clk`` tree, which is why the per-channel figures below are handed to the deserializer owners.
+Port budgets
+~~~~~~~~~~~~
+
+The outside must meet these budgets. Each delay counts from the mean arrival of the clock at the block's own port registers, which is the pin's arrival plus the mean insertion delay in the table below, because the owner of the other side balances its own tree to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``smpK_data``, ``smpK_valid``
+     - ``ch_clkK``
+     - 3.8 ns input delay
+   * - ``axis_tdata``, ``axis_tvalid``, ``axis_tlast``, ``axis_tid``, ``axis_tuser`` (out), ``axis_tready`` (in)
+     - ``disp_clk``
+     - 4.0 ns output delay and 4.0 ns input delay
+   * - ``apb_*``
+     - ``apb_clk``
+     - 9 ns input delay and 9 ns output delay
+   * - ``trig_in_req``, ``trig_out_ack``, ``adc_stop_req[3:0]``, ``apb_rst_n``, ``disp_rst_n``
+     - none
+     - asynchronous, each taken by a synchronizer inside the block
+   * - ``trig_in_ack``, ``trig_out_req``, ``adc_stop_ack[3:0]``
+     - none
+     - asynchronous, to be synchronized on your side
+
+The sample ports assume that each deserializer launches its data with the same insertion delay as the block's ``ch_clk`` tree, which is why the per-channel figures below are handed to the deserializer owners.
 
 Channel clock insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, at the slow corner with 5% OCV (run r11, the routed top of commit ``b57272a``, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move whenever the top is routed again; ``make handoff`` writes the current ones to ``build/handoff/acq_top/insertion_delays.txt``.
+Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r15, the release run, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
      - Clock pin
-     - Minimum (ns)
-     - Mean (ns)
-     - Maximum (ns)
+     - Slow min / mean / max (ns)
+     - Fast min / mean / max (ns)
    * - 0
      - ``ch_clk0``
-     - 2.405
-     - 2.613
-     - 2.913
+     - 2.405 / 2.613 / 2.913
+     - 1.054 / 1.162 / 1.354
    * - 1
      - ``ch_clk1``
-     - 2.443
-     - 2.654
-     - 2.951
+     - 2.443 / 2.654 / 2.951
+     - 1.069 / 1.178 / 1.369
    * - 2
      - ``ch_clk2``
-     - 2.442
-     - 2.653
-     - 2.950
+     - 2.442 / 2.653 / 2.950
+     - 1.067 / 1.176 / 1.367
    * - 3
      - ``ch_clk3``
-     - 2.403
-     - 2.631
-     - 2.930
+     - 2.403 / 2.631 / 2.930
+     - 1.052 / 1.167 / 1.353
 
 ADC stop handshake
 ------------------
@@ -126,9 +161,21 @@ An APB stop (``RUN`` = 0) never raises ``adc_stop_ack[K]``, and toggling ``RUN``
 Resets
 ------
 
-``apb_rst_n`` is the system reset. It resets the APB side and stops all four channels, whose resets are released only while their clocks run. ``disp_rst_n`` resets the stream side alone, and the channels keep acquiring while it is asserted. Both are asserted asynchronously and released inside the block by its own synchronizers, so you may release them at any time relative to the clocks. Assert both at power-up. After a system reset every channel is stopped until software sets its ``RUN`` bit.
+The block has two reset pins, both active low, asserted asynchronously and released inside the block by its own synchronizers, so you may release them at any time relative to the clocks. Each domain leaves reset on the third rising edge of its own clock after its pin rises.
 
-No port accepts a transfer while the logic behind it is in reset. The outcome of each reset alone at every port is given in :doc:`interface`.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does at the ports
+   * - ``apb_rst_n`` alone
+     - Resets the APB slave, the register file and the trigger router, and stops all four channels, whose resets are released only while their clocks run. ``apb_pready``, ``trig_in_ack`` and ``trig_out_req`` are 0 during the reset. An APB transfer whose setup phase comes during the reset is held with wait states until the apb domain leaves reset. An open packet of each channel is cut, and every channel stays stopped until software sets its ``RUN`` bit.
+   * - ``disp_rst_n`` alone
+     - Resets the stream arbiter and the read side of every tile FIFO. ``axis_tvalid`` is 0 during the reset, and packets in flight on the stream are lost. The channels keep acquiring, and their registers and ``RUN`` bits are kept.
+   * - Channel restart
+     - Not a pin. A restart of channel K resets channel K alone, for 8 running ``ch_clkK`` cycles, as described under ADC stop handshake.
+
+At power-up, assert both pins, and release them in any order once the clocks run. The outcome of each reset at every port is given in :doc:`interface`.
 
 Scan
 ----
@@ -151,12 +198,31 @@ The block has 10 scan chains, each in one clock domain.
      - ``disp_clk``
      - Stream arbiter and the read side of every tile FIFO
 
-Shift at 25 MHz with ``scan_en`` and ``test_mode`` at 1. In ``test_mode`` every clock gate passes its clock and every reset synchronizer passes its pin reset, so hold ``apb_rst_n`` and ``disp_rst_n`` inactive while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use. The chain lengths are given in the run records of the routed top.
+Chains ``0`` to ``7`` hold 1,547 flops each, chain 8 holds 728 and chain 9 holds 157 (run r15, ``tests/scan_shift.sh``). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
 
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for the supply and one for ground. Connect the chip's grid to them. The block routes on every layer up to TopMetal2, so no chip-level signal may cross it. The static IR-drop limit of 3% per rail is measured from these straps, and the chip's own drop up to them is not part of it.
+The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. The release run measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15), which leaves the rest of the 3% for the chip's grid up to the block's straps.
+
+The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner, of which the four partitions take 136 mW (34 mW each, 3.4 mW of it in their SRAMs) and the top's own logic and clock trees the rest (run r15, from the sign-off power analysis).
+
+Abstract
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Size
+     - 5,136 x 1,867.32 um (``acq_top.lef``); the partition is 1,252.8 x 1,477.98 um
+   * - Pin sides
+     - sample ports and channel clocks on the south edge, stream and ``disp_*`` on the north edge, APB, triggers, ADC stop, scan and test on the west edge; none on the east edge
+   * - Routing layers
+     - Metal1 to TopMetal2 across the whole block; the partitions use Metal1 to Metal5 with a TopMetal1 grid inside
+   * - Keep-outs
+     - The obstructions cover the outline on every layer from Metal1 to TopMetal2, apart from the pins, so no chip-level wire may cross the block
 
 Status
 ------

@@ -20,3 +20,7 @@ r11,b57272a,acq_top,final,1.055,0.000,0.065,0,0,,flat: hold +0.226 ns (slow) +0.
 r11,b57272a,acq_top,signoff,1.055,0.000,0.065,0,0,302040,28 checks pass; drc slack electrical fail only on stale pending rows; record had no row; IR 0.58%
 r12,3b47dee,both,make signoff (clean checkout),1.055,0.000,0.065,0,0,,SIGNOFF PASS acq_channel and acq_top; own checks pass; recorded
 r13,a8309a3,both,make -j2 signoff --release (clean checkout),,,,,,,stopped: top floorplan started before the channel's views existed (ORD-0001); Makefile fixed in 4a7b09b
+r14,4a7b09b,both,make -j2 signoff --release --record (clean checkout),,,,,,,stopped: signoff refuses --record with --release (SIGNOFF ERROR); channel built to views in 35 min
+r15,a25d4ba,both,make -j2 signoff --release (clean checkout),1.055,0.000,0.065,0,0,302041,release 1.0: SIGNOFF PASS acq_channel (31) and acq_top (32) with lock goals record; own checks pass; hand-off written; 7222 s; layouts equal r10 and r11
+r16,b57272a,acq_top,drc with every extra rule set,,,,,0,,r11's top GDS (same DEF as r15): main and extra sets 0 to 5 clean; extra 0 took 4432 s and extra 4 5874 s
+r17,a25d4ba,both,mutant draws seeds 2 and 3,,,,,,,partition 28/30 and 26/30 pass; top 25/30 and 23/30 below 26; survivors listed

@@ -6,42 +6,49 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ![Routed top](doc/images/acq_top_routed.png)
 
-*The routed top (run r11): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band that holds the top logic.*
+*The routed top (run r11, which the release run r15 repeats exactly): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band that holds the top logic.*
 
 ## Status
 
-The design is **signed off**. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run r12: the partition built at commit `c718b5f`, then `make -j2 signoff` at commit `3b47dee`, whose partition inputs are the same) built both levels to GDS and gave **SIGNOFF PASS** for the partition `acq_channel` and for the top `acq_top`, and the project's own checks in the same run passed: flat timing in both modes and corners, insertion and skew, the top floorplan, the scan shift through all 12 chains, the four-state reset test and the latency test. `signoff/pending` is empty. That clone has no copy of the locked limits beside it, so its `lock` check printed N/A; `lock` passed in this build tree's whole runs of the same layouts (runs r10 and r11). Commits after `3b47dee` change only the name of a congestion report in the top's clock alignment, the stricter antenna check's report parser, the records and this README. `runs/signoff.csv` holds run r12's figures. **RTL freeze is declared**: the RTL has not changed since commit `779ff3a`, and from now on an RTL change needs a reason from a report, a review or a failing test. CI judges coverage at both levels.
+This is **release 1.0**. The release run r15 cloned commit `a25d4ba` into an empty folder beside the locked limits and ran, with an empty `HOME` and an empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`. It built both levels from synthesis at that one commit, gave **SIGNOFF PASS** for the partition `acq_channel` and for the top `acq_top` at the release bars, with `lock`, `goals` and `record` passing, passed the project's own checks on the same layouts and wrote the hand-off. Every figure below comes from run r15 unless another run is named. A release compares its figures with the committed record, so it cannot write one: `runs/signoff.csv` holds the figures that the record runs r18 wrote afterwards on the release's own build, in runs of their own. Commits after `a25d4ba` change only documents and run records. The RTL has not changed since commit `779ff3a` (RTL freeze), and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample rate per channel | at least 940 MS/s | 940.1 MS/s (`bench_channel_msps`) | r10, `workload` run |
-| Stop acknowledge, four channels together | at most 32 `ch_clk` cycles | 23 cycles | r10, `stop_all` run |
-| Sample port to bin write | at most 9 cycles | 6 cycles, from the edge that captures the sample to the edge that writes its bin | r11, `tests/latency.sh` |
-| Stop and restart, each channel 10 times | zero tile mismatches | 0 mismatches in 40 restarts | r10, `restart` run |
-| Partition cells | about 15,000 (limit 30,000) | 15,916 logic cells, 23,053 placed with buffers, ties and the tree | r10 |
-| Top cells | about 15,000 (limit 30,000) | 9,939 logic cells, 16,826 placed; 73,603 logic cells over both levels | r11 |
+| Sample rate per channel | at least 940 MS/s | 940.1 MS/s (`bench_channel_msps`) | r15, `workload` run |
+| Stop acknowledge, four channels together | at most 32 `ch_clk` cycles | 23 cycles | r15, `stop_all` run |
+| Sample port to bin write | at most 9 cycles | 6 cycles, from the edge that captures the sample to the edge that writes its bin | r15, `tests/latency.sh` |
+| Stop and restart, each channel 10 times | zero tile mismatches | 0 mismatches in 40 restarts | r15, `restart` run |
+| Partition cells | about 15,000 (limit 30,000) | 15,916 logic cells (buffers and ties aside), 23,053 placed with buffers, ties and the tree | r15 (`signoff` size), r10 (placed) |
+| Top cells | about 15,000 (limit 30,000) | 9,939 logic cells, 16,826 placed; 73,603 logic cells over both levels | r15 (`signoff` size), r11 (placed) |
+| Outline | partition at most 1,860,000 um2, top at most 9,600,000 um2 | 1,851,613 um2 (1,252.8 x 1,477.98 um) and 9,590,556 um2 (5,136 x 1,867.32 um); `goals` passes | r15 |
 | Partition utilization | 52% | 52.0% at the floorplan, 56.5% routed | r02, r10 |
-| Plain channels between partitions | at most 30 um | 30 um, no logic cell in them | r11, `scripts/check_top_floorplan.tcl` |
-| Partition setup and hold, both corners, both modes | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r10 |
-| Top setup and hold through the partition's views | no negative slack | setup +1.055 ns (slow), hold +0.065 ns (fast) at the final stage; `signoff` slack passes | r11 |
-| Flat setup and hold across the hierarchy, both modes and corners | no negative slack | setup +0.602 ns (func, slow), hold +0.226 ns (slow) and +0.062 ns (fast) | r11, `scripts/flat_timing.tcl` |
-| `ch_clk` insertion from the block pin | at most 4.6 ns | 2.951 ns at most | r11, `scripts/clock_report.tcl` |
-| Four channels' insertion match | within 0.3 ns | 0.040 ns | r11 |
-| `disp_clk` insertion | at most 2.7 ns | 1.021 ns | r11 |
-| Skew in any domain | at most 0.6 ns | `ch_clk0` to `ch_clk3` 0.508, 0.508, 0.508, 0.527; `disp_clk` 0.053; `apb_clk` 0.168 ns | r11 |
-| Partition clock skew, slew (`signoff`) | skew at most 0.6 ns | 0.48 ns, slew 63 ps | r10 |
-| Static IR drop | 2.0% partition, 1.0% top, 3% together | partition 0.16%, top 0.58%, 0.74% together | r10, r11 |
-| Partition DRC (main and extra rules), LVS, antennas | clean | clean | r10, r12 |
-| Top DRC (main rules), LVS, antennas, routing, slack, electrical, clocks | clean | clean (`signoff`, with setup +1.055 ns slow and hold +0.065 ns fast) | r11, r12 |
-| Scan chains | every chain shifts | 2 partition chains of 1,371 flops, 10 top chains | r11, `tests/scan_shift.sh` |
+| Plain channels between partitions | at most 30 um | 30 um, no logic cell in them | r15, `scripts/check_top_floorplan.tcl` |
+| Partition setup and hold, both corners, both modes | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r15 |
+| Top setup and hold through the partition's views | no negative slack | setup +1.055 ns (slow), hold +0.065 ns (fast) | r15 |
+| Flat setup and hold across the hierarchy, both modes and corners | no negative slack | setup +0.602 ns (func, slow), hold +0.226 ns (slow) and +0.062 ns (fast) | r15, `scripts/flat_timing.tcl` |
+| Partition recovery and removal, both modes | no negative slack | recovery +0.932 ns (slow) and +3.401 ns (fast) in `func`, +18.88 and +21.35 ns in `shift`; removal +0.830 ns (slow) and +0.235 ns (fast) in both | r15, `signoff` slack |
+| Top recovery and removal through the partition's views, both modes | no negative slack | recovery +4.662 ns (slow) and +6.928 ns (fast) in `func`, +2.046 and +6.034 ns in `shift`; removal +0.966 ns (slow) and +0.333 ns (fast) in `func`, none timed in `shift`, where the shift constraints cut the reset pins for hold | r15, `signoff` slack |
+| Flat recovery and removal across the hierarchy, both modes | no negative slack | recovery +1.201 ns (slow) and +5.638 ns (fast) in `func`, +0.695 and +5.547 ns in `shift`; removal +0.966 ns (slow) and +0.325 ns (fast) in `func`, none timed in `shift` | r15, `scripts/flat_timing.tcl` |
+| `ch_clk` insertion from the block pin | at most 4.6 ns | 2.951 ns at most (slow), 1.369 ns at most (fast) | r15, `scripts/clock_report.tcl` |
+| Four channels' insertion match | within 0.3 ns | 0.040 ns (slow), 0.016 ns (fast) | r15 |
+| `disp_clk` insertion | at most 2.7 ns | 1.021 ns | r15 |
+| Skew in any domain | at most 0.6 ns | `ch_clk0` to `ch_clk3` 0.508, 0.508, 0.508, 0.527; `disp_clk` 0.053; `apb_clk` 0.168 ns | r15 |
+| Partition clock skew and slew (`signoff`) | skew at most 0.6 ns | port registers within 0.187 ns, slew 63 ps | r15 |
+| Static IR drop | 2.0% partition, 1.0% top, 3% together | partition 0.16%, top 0.58%, 0.74% together | r15 |
+| Partition DRC, LVS, antennas | clean | clean (main rules at the release; every extra set clean in r10) | r15, r10 |
+| Top DRC, LVS, antennas, routing, slack, electrical, clocks | clean | clean; the extra DRC rule sets, left out at a release, are clean on the same layout | r15, r16 |
+| Mutants, default draw | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | r15 |
+| Coverage | 90% of lines and branches | lines 98.7% (partition) and 99.0% (top), branches 98.7% at both | r15 |
+| Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r15, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The clock branches of the top, and why runs r08 and r09 missed, are in `runs/r08-top-clock-branches.rst`; the clean-checkout sign-off is in `runs/r12-clean-signoff.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release run is in `runs/r15-release.rst`, the two attempts before it in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst` and the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst`.
 
 ### Open items
 
-- The top's DRC runs the kit's main rules, as a release of over 10,000 cells does (`extra_rules = false`, printed on every run); the extra rule sets take over an hour on the 9.5 mm2 core. A `signoff run --only drc` with all the extra sets on run r11's GDS (from a copy of the configuration without that setting, under `build/`) found nothing in four of the six extra sets and in the main rules; the other two had run for an hour on one core each and had not finished when this was written, as on the r06 layout.
-- A second mutant draw (`--seed 2`) at the top catches 24 of 30 on the frozen RTL, below the bar of 26 (run r12's record lists the six survivors). The default draw, which CI and `make signoff` use, passes (29 of 30 and 19 of 20). At least two survivors point at missing tests rather than unobservable changes: a register write that completes with `PSLVERR` must leave the register unchanged (`apb_regs`, `'!pslverr'` stuck at 1), and the external trigger's wait in the trigger router (`external_wait`). Better tests for them are the next work on the bench.
-- Antenna diodes: the partitions' pins get one in the top (1,116 in all). The stricter antenna check of the top's GDS (`make check-antenna-top`, a copy of the kit's antenna deck, made at run time, that gives a net's diode credit only where a diode is) found 0 markers on run r11's GDS, and 989 on the same GDS with its 1,269 diodes taken out (`make check-antenna-top-fault`). It is not part of `make signoff`, because it takes about 20 minutes.
+- Mutant draws with other seeds (run r17) miss the bar of 85% at the top: 25 of 30 with seed 2 and 23 of 30 with seed 3. The partition's draws pass (28 and 26 of 30), as do the default draws of both levels in the release run. Tests were added for every survivor that a port can show; the rest change only a stopped partition's clock, need a count of 2^32, or are redundant, and a few were not analysed. The record lists each one.
+- The top's sign-off runs the kit's main DRC rules, as a release of over 10,000 cells does. Run r16 ran every extra rule set on the signed-off top GDS to the end (1 h 51 min): no marker.
+- The channel trunks are buffers placed in the channels and routed by the router on Metal2 and Metal3; no TopMetal1 layer is forced on them. The plan describes what is built.
+- The stricter antenna check of the top's GDS (`make check-antenna-top`) is not part of `make signoff`, because it takes about 20 minutes. It found 0 markers on run r11's GDS, whose layout the release repeats, and 989 with the diodes taken out (`make check-antenna-top-fault`).
 
 ## Building and testing
 
@@ -51,7 +58,7 @@ The test command is
 
 It runs, as counted stages, the `signoff` function checks (lock, design, bench and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds both levels to GDS, runs `signoff` on the partition and then on the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan and the scan shift; the four-state reset test and the latency test), and writes the hand-off (`make handoff`: each level's GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays, under `build/handoff/`). `SIGNOFF_FLAGS=--record` keeps a run's figures in `runs/signoff.csv`; with `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
+`make signoff` builds both levels to GDS, runs `signoff` on the partition and then on the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan and the scan shift; the four-state reset test and the latency test), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
 The top's flow has a patch stage after detailed routing: it extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew, capacitance and hold on the extracted parasitics, and routes the block again when anything changed.
 
