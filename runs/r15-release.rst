@@ -166,3 +166,8 @@ What was not run
 - Density rules, at both levels.
 - The stricter antenna check of the top's GDS (``make check-antenna-top``), which is not part of ``make signoff``; it found 0 markers on the same layout (run r11's GDS).
 - Mutant draws other than the default one; seeds 2 and 3 are in run r17.
+
+Record of the release build
+---------------------------
+
+Runs ``r18`` signed off both levels again on this build, in the release clone, with ``--record`` (``signoff run signoff/LEVEL.toml --record``): SIGNOFF PASS ``acq_channel`` (30 passed) and SIGNOFF PASS ``acq_top`` (31 passed). The figures that they wrote into ``runs/signoff.csv`` are the same as those that run r12 had recorded, so the committed file did not change.

@@ -24,3 +24,4 @@ r14,4a7b09b,both,make -j2 signoff --release --record (clean checkout),,,,,,,stop
 r15,a25d4ba,both,make -j2 signoff --release (clean checkout),1.055,0.000,0.065,0,0,302041,release 1.0: SIGNOFF PASS acq_channel (31) and acq_top (32) with lock goals record; own checks pass; hand-off written; 7222 s; layouts equal r10 and r11
 r16,b57272a,acq_top,drc with every extra rule set,,,,,0,,r11's top GDS (same DEF as r15): main and extra sets 0 to 5 clean; extra 0 took 4432 s and extra 4 5874 s
 r17,a25d4ba,both,mutant draws seeds 2 and 3,,,,,,,partition 28/30 and 26/30 pass; top 25/30 and 23/30 below 26; survivors listed
+r18,a25d4ba,both,signoff --record on the release build,1.055,0.000,0.065,0,0,302041,SIGNOFF PASS acq_channel (30) and acq_top (31); the figures written equal those recorded by r12

@@ -10,7 +10,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-This is **release 1.0**. The release run r15 cloned commit `a25d4ba` into an empty folder beside the locked limits and ran, with an empty `HOME` and an empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`. It built both levels from synthesis at that one commit, gave **SIGNOFF PASS** for the partition `acq_channel` and for the top `acq_top` at the release bars, with `lock`, `goals` and `record` passing, passed the project's own checks on the same layouts and wrote the hand-off. Every figure below comes from run r15 unless another run is named. A release compares its figures with the committed record, so it cannot write one: `runs/signoff.csv` holds the figures that the record runs r18 wrote afterwards on the release's own build, in runs of their own. Commits after `a25d4ba` change only documents and run records. The RTL has not changed since commit `779ff3a` (RTL freeze), and `signoff/pending` is empty.
+This is **release 1.0**. The release run r15 cloned commit `a25d4ba` into an empty folder beside the locked limits and ran, with an empty `HOME` and an empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`. It built both levels from synthesis at that one commit, gave **SIGNOFF PASS** for the partition `acq_channel` and for the top `acq_top` at the release bars, with `lock`, `goals` and `record` passing, passed the project's own checks on the same layouts and wrote the hand-off. Every figure below comes from run r15 unless another run is named. A release compares its figures with the committed record, so it cannot write one: The record runs r18 then signed off the release's own build again with `--record`, and wrote the same figures that `runs/signoff.csv` already held. Commits after `a25d4ba` change only documents and run records. The RTL has not changed since commit `779ff3a` (RTL freeze), and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
