@@ -161,7 +161,7 @@ An APB stop (``RUN`` = 0) never raises ``adc_stop_ack[K]``, and toggling ``RUN``
 Resets
 ------
 
-The block has two reset pins, both active low, asserted asynchronously and released inside the block by its own synchronizers, so you may release them at any time relative to the clocks. Each domain leaves reset on the third rising edge of its own clock after its pin rises.
+The block has two reset pins, both active low, asserted asynchronously and released inside the block by its own synchronizers, so you may release them at any time relative to the clocks. Each domain leaves reset on the third rising edge of its own clock after its pin rises. The one exception is channel K's stop and restart controller, which is reset from the first two stages of channel K's synchronizer and leaves reset on the second rising edge of ``ch_clkK``, one cycle ahead of the rest of channel K. ``tests/reset_release.sh`` checks each synchronizer's release edge in functional mode and its bypass in test mode.
 
 .. list-table::
    :header-rows: 1

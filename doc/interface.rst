@@ -173,7 +173,7 @@ Every clock is asynchronous to every other. Each domain has one reset, asserted 
 
 ``apb_rst_n`` is the system reset. It also asserts the four channel resets, which are released only while their clocks run. ``disp_rst_n`` resets the disp domain alone. The channel controller is reset only by ``apb_rst_n``, so that a restart does not reset the sequence that drives it.
 
-Each domain leaves reset on the third rising edge of its clock after its reset input rises. The apb domain's reset input is ``apb_rst_n``, and an APB transfer whose setup phase comes earlier is held with wait states until then.
+Each domain leaves reset on the third rising edge of its clock after its reset input rises. Channel K's controller, which is reset only by ``apb_rst_n``, leaves on the second edge of ``ch_clkK``. The apb domain's reset input is ``apb_rst_n``, and an APB transfer whose setup phase comes earlier is held with wait states until then.
 
 While ``test_mode`` is 1, every reset synchronizer passes its reset input straight through, so that the tester controls each asynchronous reset. Each domain then leaves reset as its reset input rises, and an APB transfer held over the apb reset completes three ``apb_clk`` cycles sooner than in functional mode. A channel restart's hold then no longer reaches the partition, whose reset is ``apb_rst_n`` alone. Every clock gate passes its clock while ``test_mode`` is 1. ``test_mode`` changes only while both resets are asserted or the block is idle.
 
