@@ -1,16 +1,17 @@
-# Flat timing, clock trees, top floorplan and scan shift checks
+# Flat timing, clock trees, top floorplan, scan shift, clock stop and reset release checks
 
 STA := sta -no_init -exit
 CHECKS := $(BUILD)/checks
 TOP_ODB ?= $(firstword $(wildcard $(BUILD)/acq_top/final.odb) $(BUILD)/acq_top/place.odb)
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
-.PHONY: checks check-flat-timing check-clocks check-top-floorplan test-scan-shift $(addprefix flat-timing-,$(FLAT_RUNS))
+.PHONY: checks check-flat-timing check-clocks check-top-floorplan test-scan-shift test-clock-stop test-reset-release \
+	$(addprefix flat-timing-,$(FLAT_RUNS))
 
 # Run every check of the assembled block
 # Each reads the final results under build/ unless CHANNEL_NETLIST, TOP_NETLIST, CHANNEL_SPEF, TOP_SPEF or
 # TOP_ODB name others
-checks: check-flat-timing check-clocks check-top-floorplan test-scan-shift
+checks: check-flat-timing check-clocks check-top-floorplan test-scan-shift test-clock-stop test-reset-release
 
 # Time the flat block in each mode and corner, one session each
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
@@ -38,6 +39,52 @@ check-top-floorplan:
 # Shift through every scan chain of both levels' netlists
 test-scan-shift:
 	sh tests/scan_shift.sh
+
+# Stop and restart each channel and watch its root gate, in RTL and in both levels' netlists
+test-clock-stop:
+	sh tests/clock_stop.sh rtl
+	sh tests/clock_stop.sh netlist
+
+# Count each reset synchronizer's release edge and follow its bypass in test mode, in RTL and in the netlists
+test-reset-release:
+	sh tests/reset_release.sh rtl
+	sh tests/reset_release.sh netlist
+
+# The same checks on planted faults and on a missing netlist, each of which must fail
+RESET_FAULTS := control_reset_late reset_bypass_removed
+.PHONY: test-clock-stop-fault test-reset-release-fault $(addprefix reset-release-fault-,$(RESET_FAULTS))
+
+test-clock-stop-fault:
+	@rm -rf $(CHECKS)/clock_stop_fault
+	@mkdir -p $(CHECKS)/clock_stop_fault
+	cp -r rtl $(CHECKS)/clock_stop_fault/rtl
+	patch -s -p1 -d $(CHECKS)/clock_stop_fault < tests/faults/clk_en_held.patch
+	RTL_DIR=$(CHECKS)/clock_stop_fault/rtl WORK_DIR=$(CHECKS)/clock_stop_fault/rtl_run sh tests/clock_stop.sh rtl \
+	  > $(CHECKS)/clock_stop_fault/result.txt 2>&1; grep -E "^(FAIL|CLOCK_STOP)" $(CHECKS)/clock_stop_fault/result.txt; \
+	  grep -q "^CLOCK_STOP FAIL rtl$$" $(CHECKS)/clock_stop_fault/result.txt && \
+	  grep -Eq "gated clock made [1-9][0-9]* edges while stopped" $(CHECKS)/clock_stop_fault/result.txt
+	CHANNEL_NETLIST=$(CHECKS)/clock_stop_fault/missing.v WORK_DIR=$(CHECKS)/clock_stop_fault/netlist_run \
+	  sh tests/clock_stop.sh netlist > $(CHECKS)/clock_stop_fault/missing.txt 2>&1; cat $(CHECKS)/clock_stop_fault/missing.txt; \
+	  grep -q "^CLOCK_STOP FAIL netlist$$" $(CHECKS)/clock_stop_fault/missing.txt
+
+test-reset-release-fault: $(addprefix reset-release-fault-,$(RESET_FAULTS))
+	CHANNEL_NETLIST=$(CHECKS)/reset_release_fault/missing.v WORK_DIR=$(CHECKS)/reset_release_fault/netlist_run \
+	  sh tests/reset_release.sh netlist > $(CHECKS)/reset_release_fault/missing.txt 2>&1; cat $(CHECKS)/reset_release_fault/missing.txt; \
+	  grep -q "^RESET_RELEASE FAIL netlist$$" $(CHECKS)/reset_release_fault/missing.txt
+
+# The line that each reset fault must produce
+reset-release-fault-control_reset_late: EXPECTED = controller rose 1 times, on edge 3 of ch_clk
+reset-release-fault-reset_bypass_removed: EXPECTED = test mode, .* is 0 with its pin at 1
+
+$(addprefix reset-release-fault-,$(RESET_FAULTS)): reset-release-fault-%:
+	@rm -rf $(CHECKS)/reset_release_fault/$*
+	@mkdir -p $(CHECKS)/reset_release_fault/$*
+	cp -r rtl $(CHECKS)/reset_release_fault/$*/rtl
+	patch -s -p1 -d $(CHECKS)/reset_release_fault/$* < tests/faults/$*.patch
+	RTL_DIR=$(CHECKS)/reset_release_fault/$*/rtl WORK_DIR=$(CHECKS)/reset_release_fault/$*/rtl_run sh tests/reset_release.sh rtl \
+	  > $(CHECKS)/reset_release_fault/$*/result.txt 2>&1; { grep "^FAIL" $(CHECKS)/reset_release_fault/$*/result.txt | head -n 8; tail -n 1 $(CHECKS)/reset_release_fault/$*/result.txt; }; \
+	  grep -q "^RESET_RELEASE FAIL rtl$$" $(CHECKS)/reset_release_fault/$*/result.txt && \
+	  grep -Eq "$(EXPECTED)" $(CHECKS)/reset_release_fault/$*/result.txt
 
 # Stricter antenna check of the top's GDS, where wires cross the partitions' edges
 .PHONY: check-antenna-top check-antenna-top-fault

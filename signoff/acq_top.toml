@@ -103,6 +103,18 @@ scheme = "other"
 from = ["cfg_*", "mask_addr", "mask_data"]
 reason = "configuration and mask words held over the bridge handshake, captured inside the partition on cfg_load or mask_write, which the bridge raises only after its synchronized request"
 
+# The clock-stop check must see a root gate that stays open while its channel is stopped
+[[fault]]
+patch = "tests/faults/clk_en_held.patch"
+command = "sh tests/clock_stop.sh rtl"
+says = "CLOCK_STOP FAIL rtl"
+
+# The reset-release check must see a controller that leaves reset on the third edge
+[[fault]]
+patch = "tests/faults/control_reset_late.patch"
+command = "sh tests/reset_release.sh rtl"
+says = "RESET_RELEASE FAIL rtl"
+
 # The flat timing must see the partition's parasitics in every placement
 [[fault]]
 name = "heavy_partition_parasitics"
