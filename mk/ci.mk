@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-latency pictures signoff
+.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-split-counter test-latency pictures signoff
 
 # Run the checks that every landing must pass, each stage counted
 ci:
@@ -20,6 +20,9 @@ ci-function-top:
 test-x-after-reset:
 	sh tests/x_after_reset.sh
 
+test-split-counter:
+	sh tests/split_counter.sh
+
 test-latency:
 	sh tests/latency.sh
 
@@ -32,5 +35,5 @@ pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def $(BUILD)
 
 # Build both levels to GDS and sign them off, the channel first, then run the own checks and write the hand-off
 signoff: acq_channel-signoff acq_top-signoff
-	$(MAKE) checks test-x-after-reset test-latency
+	$(MAKE) checks test-x-after-reset test-split-counter test-latency
 	$(MAKE) handoff

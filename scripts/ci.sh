@@ -27,6 +27,7 @@ stage early-acq_channel
 stage acq_top-synth
 stage early-acq_top
 stage test-x-after-reset
+stage test-split-counter
 stage test-latency
 
 [ -n "$failures" ] && echo "ci: failed stages:$failures"

@@ -62,3 +62,9 @@ build = "tclsh tests/faults/scan_enable_cut.tcl"
 command = "LEVELS=acq_channel sh tests/scan_shift.sh"
 says = "FAIL  chain"
 needs = ["build/acq_channel/final.v"]
+
+# The counter test must see a drop counter that wraps past its top
+[[fault]]
+patch = "tests/faults/split_counter_no_saturation.patch"
+command = "sh tests/split_counter.sh"
+says = "SPLIT_COUNTER FAIL"

@@ -450,6 +450,8 @@ package acq_model_pkg;
     bit              tile_unreliable;
     bit              expect_no_loss;
     bit              number_resync;
+    bit              tile_resync;
+    sweep_record     unfinished[$];
     realtime         routed_events[$];
     realtime         routed_window_ns;
     realtime         cut_ok_until;
@@ -462,6 +464,7 @@ package acq_model_pkg;
     int              tiles_mismatched;
     int              tiles_unchecked;
     int              tiles_cut;
+    int              packets_reset;
     int              lost_seen;
     longint          drops_model;
     longint          tile_samples;
@@ -485,6 +488,7 @@ package acq_model_pkg;
       tile_unreliable = 0;
       expect_no_loss = 1;
       number_resync = 0;
+      tile_resync = 0;
       routed_window_ns = 1500.0;
       cut_ok_until = 0;
       zero_cut_ok_until = 0;
@@ -494,6 +498,7 @@ package acq_model_pkg;
       tiles_mismatched = 0;
       tiles_unchecked = 0;
       tiles_cut = 0;
+      packets_reset = 0;
       lost_seen = 0;
       drops_model = 0;
       tile_samples = 0;
@@ -525,6 +530,8 @@ package acq_model_pkg;
       have_sweep_number = 0;
       have_tile_number = 0;
       number_resync = 0;
+      tile_resync = 0;
+      unfinished.delete();
       tile_sweeps.delete();
       tile_unreliable = 0;
       drops_model = 0;
@@ -577,9 +584,31 @@ package acq_model_pkg;
       if (end_time > zero_cut_ok_until) zero_cut_ok_until = end_time;
     endfunction
 
-    function void note_disp_reset();
-      tile_unreliable = 1;
+    // Disp reset: the packet on the stream ends with the beats taken so far, and
+    // packets queued behind it may be lost whole, so numbers may jump once
+    function void note_disp_reset(beat_t beats[$]);
+      if (beats.size() > 0) begin
+        for (int i = 0; i < beats.size(); i++) begin
+          if (beats[i].user[0] != beats[0].user[0]) fail($sformatf("%s packet mixes tuser types at beat %0d", name, i));
+          if (beats[i].user[1]) fail($sformatf("%s cut mark on beat %0d of a packet still open", name, i));
+        end
+        packets_reset++;
+        if (beats[0].user[0]) void'(tile_packet(beats, 1));
+        else sweep_packet(beats, 1);
+      end
       number_resync = 1;
+      tile_resync = 1;
+    endfunction
+
+    // Sweeps taken from a packet that a disp reset ended are collected again once the log holds them
+    function void finish_sweeps();
+      for (int i = unfinished.size() - 1; i >= 0; i--) begin
+        collect_sweep(log, unfinished[i]);
+        if (unfinished[i].complete) begin
+          if (!arm_low.exists(unfinished[i].epoch) || arm_low[unfinished[i].epoch] <= unfinished[i].last_cycle) arm_low[unfinished[i].epoch] = unfinished[i].last_cycle + 1;
+          unfinished.delete(i);
+        end
+      end
     endfunction
 
     function void note_routed_event(realtime when);
@@ -698,8 +727,8 @@ package acq_model_pkg;
       return score;
     endfunction
 
-    // Whole min/max packet: header, data beats, closing beat
-    function void sweep_packet(beat_t beats[$]);
+    // Whole min/max packet: header, data beats, closing beat; or the beats before a disp reset
+    function void sweep_packet(beat_t beats[$], bit partial = 0);
       logic [63:0] header;
       logic [63:0] closing;
       longint index;
@@ -720,27 +749,30 @@ package acq_model_pkg;
       int match_count;
       int arm;
       int finish;
+      bit open_end;
       logic [64:0] expected;
       string detail;
 
-      if (beats.size() < 2) begin
+      finish_sweeps();
+      if (beats.size() < (partial ? 1 : 2)) begin
         fail($sformatf("%s sweep packet of %0d beat", name, beats.size()));
         return;
       end
       header = beats[0].data;
-      closing = beats[beats.size() - 1].data;
+      closing = partial ? 64'd0 : beats[beats.size() - 1].data;
       index = longint'(header[47:0]);
       lane = int'(header[51:48]);
       number = int'(header[63:52]);
-      cut = beats[beats.size() - 1].user[1];
+      cut = !partial && beats[beats.size() - 1].user[1];
       zero_cut = cut && closing == 64'd0;
+      open_end = partial || zero_cut;
       lost_map = closing[31:0];
       fails = longint'(closing[58:32]);
-      received = beats.size() - 2;
+      received = beats.size() - (partial ? 1 : 2);
       if (zero_cut && $realtime > zero_cut_ok_until) fail($sformatf("%s sweep %0d cut with an all-zero beat and no channel reset before it", name, number));
 
       // Closing beat and lost map
-      if (!zero_cut) begin
+      if (!open_end) begin
         if (closing[62:59] != 4'd0) fail($sformatf("%s closing beat %h has reserved bits set", name, closing));
         if (closing[63] != cut) fail($sformatf("%s closing beat %h has bit 63 %0b, tuser cut %0b", name, closing, closing[63], cut));
         for (int b = 0; b < 32; b++) if (!lost_map[b]) beat_index.push_back(b);
@@ -788,8 +820,8 @@ package acq_model_pkg;
           sweep.epoch = entry.epoch;
           sweep.cfg = entry.cfg;
           collect_sweep(log, sweep);
-          if (!cut && !sweep.complete) continue;
-          score = sweep_score(sweep, beats, beat_index, cut, zero_cut, fails, arm);
+          if (!cut && !partial && !sweep.complete) continue;
+          score = sweep_score(sweep, beats, beat_index, cut || partial, open_end, fails, arm);
           if (score > best_score) begin
             best_score = score;
             best = sweep;
@@ -831,10 +863,11 @@ package acq_model_pkg;
       // Sweep numbers, with lost packets filled in
       account_number(sweep);
       if (cut) sweeps_cut++;
-      else sweeps_checked++;
-      if (!zero_cut) fails_seen += fails;
+      else if (!partial) sweeps_checked++;
+      if (!open_end) fails_seen += fails;
       all_starts.push_back(sweep);
       arm_low[sweep.epoch] = sweep.last_cycle + 1;
+      if (!sweep.complete && !cut) unfinished.push_back(sweep);
 
       // Collect the sweep into its tile
       if (cut) begin
@@ -849,18 +882,20 @@ package acq_model_pkg;
       end
     endfunction
 
+    // Packets lost to a disp reset leave a gap that LOST_PACKETS does not count
     function void account_number(sweep_record sweep);
       int gap;
-      if (number_resync) gap = 0;
-      else if (have_sweep_number) gap = (sweep.number - last_sweep_number - 1) & 4095;
-      else gap = sweep.number;
+      bit resync;
+      resync = number_resync;
       number_resync = 0;
-      begin
-        if (gap != 0) begin
+      if (have_sweep_number) gap = (sweep.number - last_sweep_number - 1) & 4095;
+      else gap = sweep.number;
+      if (gap != 0) begin
+        if (!resync) begin
           lost_seen += gap;
           if (expect_no_loss && $realtime > cut_ok_until) fail($sformatf("%s sweep number %0d follows %0d", name, sweep.number, have_sweep_number ? last_sweep_number : -1));
-          infer_lost(gap, sweep);
         end
+        infer_lost(gap, sweep);
       end
       have_sweep_number = 1;
       last_sweep_number = sweep.number;
@@ -878,7 +913,8 @@ package acq_model_pkg;
       end
       previous = tile_sweeps[tile_sweeps.size() - 1];
       for (int i = 0; i < gap; i++) begin
-        if (is_routed(previous.cfg)) begin
+        // A lost sweep after a full tile started after that tile's readout, at no known arm
+        if (is_routed(previous.cfg) || tile_sweeps.size() % (int'(previous.cfg.sweeps) + 1) == 0) begin
           tile_unreliable = 1;
           return;
         end
@@ -902,8 +938,8 @@ package acq_model_pkg;
       end
     endfunction
 
-    // Whole tile packet; returns the samples counted in it, or -1
-    function longint tile_packet(beat_t beats[$]);
+    // Whole tile packet, or the beats before a disp reset; returns the samples counted in it, or -1
+    function longint tile_packet(beat_t beats[$], bit partial = 0);
       logic [63:0] header;
       int dropped_field;
       int sweeps_field;
@@ -912,6 +948,8 @@ package acq_model_pkg;
       int data_beats;
       int need;
       int mismatches;
+      int expected_number;
+      int skipped;
       tile_model model;
       config_t cfg;
       sweep_record previous;
@@ -921,32 +959,49 @@ package acq_model_pkg;
       longint samples;
       string detail;
 
+      finish_sweeps();
       samples = -1;
+      if (beats.size() < (partial ? 1 : 2)) begin
+        fail($sformatf("%s tile packet of %0d beat", name, beats.size()));
+        return samples;
+      end
       header = beats[0].data;
       dropped_field = int'(header[31:0]);
       sweeps_field = int'(header[47:32]);
       number_field = int'(header[63:48]);
-      cut = beats[beats.size() - 1].user[1];
+      cut = !partial && beats[beats.size() - 1].user[1];
       data_beats = cut ? beats.size() - 2 : beats.size() - 1;
       if (cut) begin
         tiles_cut++;
         if (beats[beats.size() - 1].data != 64'd0) fail($sformatf("%s cut tile ends with %h", name, beats[beats.size() - 1].data));
         if (data_beats > 1024) fail($sformatf("%s cut tile has %0d data beats", name, data_beats));
-      end else if (data_beats != 1024) begin
+      end else if (partial ? data_beats > 1024 : data_beats != 1024) begin
         fail($sformatf("%s tile %0d has %0d data beats", name, number_field, data_beats));
       end
 
-      // Tile number
-      if (have_tile_number) begin
-        if (number_field != ((last_tile_number + 1) & 16'hFFFF) && !tile_unreliable) fail($sformatf("%s tile number %0d follows %0d", name, number_field, last_tile_number));
-      end else if (number_field != 0 && !tile_unreliable) begin
-        fail($sformatf("%s first tile after a restart has number %0d", name, number_field));
+      // Tile number; after a disp reset whole tiles may be missing, and their sweeps go with them
+      expected_number = have_tile_number ? (last_tile_number + 1) & 16'hFFFF : 0;
+      if (tile_resync) begin
+        skipped = (number_field - expected_number) & 16'hFFFF;
+        if (skipped != 0 && tile_sweeps.size() > 0) begin
+          need = int'(tile_sweeps[0].cfg.sweeps) + 1;
+          if (tile_sweeps.size() >= skipped * need) begin
+            repeat (skipped * need) void'(tile_sweeps.pop_front());
+          end else begin
+            tile_unreliable = 1;
+          end
+        end
+        if (skipped != 0) $display("[%0t] note: %s tile %0d follows %0d, %0d tiles lost to the disp reset", $time, name, number_field, have_tile_number ? last_tile_number : -1, skipped);
+      end else if (number_field != expected_number && !tile_unreliable) begin
+        if (have_tile_number) fail($sformatf("%s tile number %0d follows %0d", name, number_field, last_tile_number));
+        else fail($sformatf("%s first tile after a restart has number %0d", name, number_field));
       end
+      tile_resync = 0;
       have_tile_number = 1;
       last_tile_number = number_field;
 
       if (tile_sweeps.size() == 0 || tile_unreliable) begin
-        tiles_unchecked++;
+        if (!partial) tiles_unchecked++;
         $display("[%0t] note: %s tile %0d not checked, its sweeps were not all seen", $time, name, number_field);
         tile_sweeps.delete();
         tile_unreliable = 0;
@@ -956,7 +1011,7 @@ package acq_model_pkg;
       need = int'(cfg.sweeps) + 1;
 
       // A commit that restarts the channel drops the tile or cuts it while it is sent
-      if (!cut && tile_sweeps[0].epoch < epoch) begin
+      if (!cut && !partial && tile_sweeps[0].epoch < epoch) begin
         config_entry next;
         next = epoch_entry(tile_sweeps[0].epoch + 1);
         if (next != null && !next.reset && $realtime > next.noted_at + 2000.0) fail($sformatf("%s tile %0d from before a commit was delivered whole", name, number_field));
@@ -1009,7 +1064,7 @@ package acq_model_pkg;
       if (mismatches != 0) begin
         tiles_mismatched++;
         fail($sformatf("%s tile %0d (first sweep at cycle %0d): %0d mismatches:%s", name, number_field, tile_sweeps[0].start, mismatches, detail));
-      end else if (!cut) begin
+      end else if (!cut && !partial) begin
         if (verbose) $display("[%0t] %s tile %0d checked: %0d sweeps from cycle %0d, %0d hits dropped", $time, name, number_field, need, tile_sweeps[0].start, model.dropped);
         tiles_checked++;
         foreach (model.counts[i]) if (model.counts[i] >= 255) saturated_bins++;
@@ -1034,9 +1089,19 @@ package acq_model_pkg;
       else sweep_packet(beats);
     endfunction
 
+    // Hits dropped by the sweeps of the tile still being collected
+    function longint pending_drops();
+      tile_model model;
+      if (tile_sweeps.size() == 0) return 0;
+      finish_sweeps();
+      model = new();
+      foreach (tile_sweeps[i]) model.add_sweep(log, tile_sweeps[i]);
+      return model.dropped;
+    endfunction
+
     function void report();
-      $display("%s: %0d sweeps checked, %0d cut, %0d tiles checked, %0d mismatched, %0d not checked, %0d cut, %0d lost packets, %0d lost beats",
-               name, sweeps_checked, sweeps_cut, tiles_checked, tiles_mismatched, tiles_unchecked, tiles_cut, lost_seen, beats_lost);
+      $display("%s: %0d sweeps checked, %0d cut, %0d tiles checked, %0d mismatched, %0d not checked, %0d cut, %0d lost packets, %0d lost beats, %0d packets ended by a disp reset",
+               name, sweeps_checked, sweeps_cut, tiles_checked, tiles_mismatched, tiles_unchecked, tiles_cut, lost_seen, beats_lost, packets_reset);
     endfunction
   endclass
 

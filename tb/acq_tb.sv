@@ -31,6 +31,7 @@ module acq_tb;
   localparam int BODY_MIXED    = 6;
   localparam int BODY_LOW      = 7;
   localparam int BODY_HIGH     = 8;
+  localparam int BODY_BANK0    = 9;
 
   // Bridge outcome the bench expects
   localparam int BRIDGE_OPEN   = 0;
@@ -208,6 +209,22 @@ module acq_tb;
     return low + int'(hash % (high - low + 1));
   endfunction
 
+  // Rows of bank 0 with word 0 in most cycles, so that words 1 and 2 queue behind it in every
+  // order, and bank 2 alone in the rest so that the queue drains. Rows from 48 up would fire.
+  function automatic int bank0_row(int k, int cycle, int lane);
+    int kind;
+    int pick_word;
+    kind = int'(mix(k, cycle, 6) % 10);
+    if (kind >= 6) return 40 + int'(mix(k, cycle, 10 + lane) % 4);
+    if (lane == 0) return int'(mix(k, cycle, 10) % 4);
+    case (kind)
+      0, 1, 2: pick_word = (lane == 1) ? 1 : int'(mix(k, cycle, 20 + lane) % 2);
+      3, 4:    pick_word = (lane == 1) ? 2 : 2 * int'(mix(k, cycle, 20 + lane) % 2);
+      default: pick_word = (lane < 3) ? lane : int'(mix(k, cycle, 20 + lane) % 3);
+    endcase
+    return 16 * pick_word + int'(mix(k, cycle, 30 + lane) % 4);
+  endfunction
+
   // Samples of one cycle: dips and a rising edge at each event, a body in between
   function automatic void make_cycle(int k, int cycle, output bit valid, output logic [63:0] data);
     int low;
@@ -245,6 +262,7 @@ module acq_tb;
         BODY_MIXED:    rows[l] = (mix(k, cycle, 6) % 10 < 4) ? row : (mix(k, cycle, 6) % 10 < 7) ? row + int'(mix(k, cycle, 10 + l) % 13) : 16 + int'(mix(k, cycle, 10 + l) % 48);
         BODY_LOW:      rows[l] = (mix(k, cycle, 6) % 4 == 0) ? 40 : ((l < 3) ? 4 : (l < 6) ? 20 : 36) + int'(mix(k, cycle, 10 + l) % 4);
         BODY_HIGH:     rows[l] = (mix(k, cycle, 6) % 4 == 0) ? 40 : ((l < 2) ? ((mix(k, cycle, 6) % 2 == 0) ? 12 : 28) : (l < 4) ? 28 : (l < 6) ? 44 : 60) + int'(mix(k, cycle, 10 + l) % 4);
+        BODY_BANK0:    rows[l] = bank0_row(k, cycle, l);
         default:       rows[l] = 0;
       endcase
     end
@@ -305,6 +323,7 @@ module acq_tb;
   bit      tile_open [4];
   int      tile_beats_seen [4];
   longint  beats_total;
+  longint  channel_beats [4];
   int      last_packet_beats [4];
   realtime disp_reset_at;
 
@@ -320,10 +339,11 @@ module acq_tb;
     for (int k = 0; k < 4; k++) begin
       tile_open[k] = 0;
       tile_beats_seen[k] = 0;
+      channel_beats[k] = 0;
     end
   end
 
-  // Drive axis_tready
+  // Drive axis_tready; in mode 3 a test drives it itself
   initial begin
     realtime phase_end;
     bit      stretch_low;
@@ -334,6 +354,7 @@ module acq_tb;
       case (ready_mode)
         0: axis_tready = 1'b1;
         1: axis_tready = (mix(7, int'($realtime), 11) % 100) < 60;
+        3: ;
         default: begin
           if ($realtime >= phase_end) begin
             stretch_low = !stretch_low;
@@ -367,6 +388,7 @@ module acq_tb;
         beat.last = axis_tlast;
         beat.user = axis_tuser;
         beats_total++;
+        channel_beats[k]++;
         if (open_beats[k].size() == 0) begin
           tile_open[k] = axis_tuser[0] && !axis_tlast;
           tile_beats_seen[k] = 0;
@@ -933,6 +955,20 @@ module acq_tb;
     $display("[%0t] resets released", $time);
   endtask
 
+  // Pulse disp_rst_n; each packet open on the stream ends with the beats taken so far
+  task automatic disp_reset(realtime width, bit at_negedge);
+    disp_rst_n = 1'b0;
+    disp_reset_at = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      boards[k].note_disp_reset(open_beats[k]);
+      open_beats[k].delete();
+      tile_open[k] = 0;
+    end
+    #(width);
+    if (at_negedge) @(negedge disp_clk);
+    disp_rst_n = 1'b1;
+  endtask
+
   // Reset values, unlisted addresses and closed bridges
   task automatic check_registers_after_reset();
     logic [31:0] data;
@@ -1057,6 +1093,7 @@ module acq_tb;
         0: value = 16'hFF00;
         1: value = (c == 0) ? 16'h00FF : {8'(pick(mix(k, c, 90), 150, 255)), 8'(pick(mix(k, c, 91), 0, 110))};
         2: value = (c == 0) ? 16'hFF00 : {8'(pick(mix(k, c, 92), 120, 255)), 8'(pick(mix(k, c, 93), 40, 140))};
+        4: value = (c < 16) ? 16'h00FF : 16'hFF00;
         default: value = {8'(pick(mix(k, c, 94), 100, 255)), 8'(pick(mix(k, c, 95), 0, 100))};
       endcase
       reg_write(channel_address(k, OFFSET_MASK_DATA), value);
@@ -1116,16 +1153,20 @@ module acq_tb;
     wait_tiles(1, boards[1].tiles_checked + 2, 200000);
     body_mode[0] = BODY_HIGH;
     wait_tiles(0, boards[0].tiles_checked + 2, 200000);
+
+    // Bank 0 with word 0 direct and words 1 and 2 queued behind it through every queue slot
+    body_mode[0] = BODY_BANK0;
+    wait_tiles(0, boards[0].tiles_checked + 1, 200000);
     body_mode[0] = BODY_WIDE;
     $display("[%0t] window: %0d hits dropped on ch0 so far", $time, boards[0].drops_model);
 
-    // Drop counters at rest
+    // Drop counters at rest, counting the sweeps of a tile not yet sent
     for (int k = 0; k < 4; k++) gen_events[k] = 0;
     #80000;
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 3; i++) begin
         bridge_read(k, OFFSET_DROPS, drops, error);
-        if (!error && drops !== 32'(boards[k].drops_model)) fail($sformatf("ch%0d DROPS reads %0d, model %0d", k, drops, boards[k].drops_model));
+        if (!error && drops !== 32'(boards[k].drops_model + boards[k].pending_drops())) fail($sformatf("ch%0d DROPS reads %0d, model %0d", k, drops, boards[k].drops_model + boards[k].pending_drops()));
         #(100 + 37 * i);
       end
       $display("[%0t] window: ch%0d DROPS %0d", $time, k, drops);
@@ -1235,6 +1276,11 @@ module acq_tb;
     int low [4];
     int high [4];
     int cycles;
+    realtime limit;
+    int unchecked_before [4];
+    longint beats_before;
+    int tiles_before;
+    int number_before;
     $display("[%0t] resets: channel restart, disp reset, apb reset in mid-traffic", $time);
     for (int k = 0; k < 4; k++) bring_up_channel(k, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 0, 0, 0), BODY_NORMAL, 300 + 13 * k);
     wait_tiles(0, 1, 200000);
@@ -1250,21 +1296,47 @@ module acq_tb;
     adc_stop(3, 1, cycles);
     while (!(tile_open[0] && tile_beats_seen[0] > 100)) @(posedge disp_clk);
     #3.3;
-    disp_rst_n = 1'b0;
-    disp_reset_at = $realtime;
-    for (int k = 0; k < 4; k++) begin
-      open_beats[k].delete();
-      tile_open[k] = 0;
-      boards[k].note_disp_reset();
-    end
-    #47;
-    @(negedge disp_clk);
-    disp_rst_n = 1'b1;
+    disp_reset(47.0, 1);
     $display("[%0t] resets: disp reset released", $time);
     #20000;
     adc_release(3);
     wait_tiles(3, 1, 200000);
     wait_tiles(0, 3, 200000);
+
+    // Disp reset between two disp_clk edges with every channel inside a packet, then ch0
+    // restarted before it sends again. A packet lost to the reset gets no cut beat, neither
+    // when the stream side comes out of reset nor when ch0's writer is reset.
+    limit = $realtime + 100000.0;
+    do @(negedge disp_clk);
+    while (!(open_beats[0].size() > 0 && open_beats[1].size() > 0 && open_beats[2].size() > 0 && open_beats[3].size() > 0) && $realtime < limit);
+    if (!(open_beats[0].size() > 0 && open_beats[1].size() > 0 && open_beats[2].size() > 0 && open_beats[3].size() > 0)) fail("the four channels were never inside packets together");
+    $display("[%0t] resets: disp reset inside packets of %0d, %0d, %0d and %0d beats", $time, open_beats[0].size(), open_beats[1].size(), open_beats[2].size(), open_beats[3].size());
+    for (int k = 0; k < 4; k++) unchecked_before[k] = boards[k].tiles_unchecked;
+    beats_before = channel_beats[0];
+    #1;
+    disp_reset(3.0, 0);
+    adc_stop(0, 0, cycles);
+    adc_release(0);
+    if (channel_beats[0] != beats_before) fail($sformatf("ch0 sent %0d beats between the disp reset and its restart", channel_beats[0] - beats_before));
+    $display("[%0t] resets: ch0 restarted after the disp reset", $time);
+    for (int k = 0; k < 4; k++) wait_tiles(k, boards[k].tiles_checked + boards[k].tiles_unchecked + boards[k].tiles_mismatched + 1, 300000);
+    for (int k = 0; k < 4; k++) begin
+      if (boards[k].tiles_unchecked != unchecked_before[k]) fail($sformatf("ch%0d left a tile unchecked after the disp reset", k));
+    end
+
+    // Disp reset held from a ch2 sweep header to past the end of that sweep: the tile read out
+    // meanwhile waits for the stream and arrives whole
+    limit = $realtime + 100000.0;
+    do @(negedge disp_clk);
+    while (!(open_beats[2].size() == 1 && open_beats[2][0].user == 2'b00) && $realtime < limit);
+    if (open_beats[2].size() != 1) fail("ch2 sent no sweep header");
+    tiles_before = boards[2].tiles_checked;
+    number_before = boards[2].last_tile_number;
+    #1.3;
+    disp_reset((COLUMNS * 2 + 100) * ch_period, 1);
+    $display("[%0t] resets: disp reset held over the end of a ch2 sweep", $time);
+    wait_tiles(2, boards[2].tiles_checked + boards[2].tiles_unchecked + boards[2].tiles_mismatched + 1, 200000);
+    if (boards[2].tiles_checked != tiles_before + 1 || boards[2].last_tile_number != ((number_before + 1) & 16'hFFFF)) fail("ch2 delivered no whole tile for the sweep under the disp reset");
 
     // System reset while ch3 is inside a sweep packet: every channel cut and stopped
     for (int i = 0; i < 20000 && !(open_beats[3].size() > 2 && !tile_open[3]); i++) @(posedge disp_clk);
@@ -1309,6 +1381,86 @@ module acq_tb;
       $display("[%0t] backpressure: ch%0d LOST_PACKETS %0d, sweep numbers skipped %0d, lost beats %0d", $time, k, lost, boards[k].lost_seen, boards[k].beats_lost);
       if (!error && lost !== 32'(boards[k].lost_seen)) fail($sformatf("ch%0d LOST_PACKETS %0d, model %0d", k, lost, boards[k].lost_seen));
     end
+
+    // Stops behind a full staging queue, with every sample of columns 0 to 15 failing the mask
+    load_mask(0, 4);
+    commit_config(0, make_config(64, 192, 0, SOURCE_OWN, 0, 1, 7, 1, 1));
+    gen_period[0] = 300;
+    gen_events[0] = 1;
+    stage_cut(0, 1);
+    stage_cut(0, 0);
+    #5000;
+  endtask
+
+  // Stop a channel early in a sweep while its staging queue is full, holding the previous sweep's
+  // closing beat behind a stalled stream. With aligned set the stall starts once the channel has
+  // handed over a multiple of four beats, which leaves the queue's read pointer at 3 when the
+  // tile FIFO has taken its three words. Otherwise a few beats pass late in the first sweep, so
+  // that one data beat reaches the tile FIFO after a long wait.
+  task automatic stage_cut(int k, bit aligned);
+    int cycles;
+    int cut_before;
+    longint mark;
+    longint handed;
+    int first;
+    int second;
+    realtime limit;
+
+    // Restart with an empty queue and a free stream
+    ready_mode = 0;
+    adc_stop(k, 0, cycles);
+    adc_release(k);
+    wait_status(k, 8'h03, 8'h01, "running");
+    bridge_expect[k] = BRIDGE_OPEN;
+    mark = channel_beats[k];
+    cut_before = boards[k].sweeps_cut;
+
+    // Stall the stream a few data beats into the first sweep
+    @(negedge disp_clk);
+    ready_mode = 3;
+    axis_tready = 1'b1;
+    limit = $realtime + 60000.0;
+    forever begin
+      @(negedge disp_clk);
+      #0.5;
+      handed = channel_beats[k] - mark + ((axis_tvalid === 1'b1 && axis_tid == 2'(k)) ? 1 : 0);
+      if ((channel_beats[k] - mark >= 5 && (!aligned || handed % 4 == 0)) || $realtime > limit) break;
+    end
+    axis_tready = 1'b0;
+    if (channel_beats[k] - mark < 5) fail($sformatf("ch%0d sent %0d beats after its restart", k, channel_beats[k] - mark));
+
+    // Sweep starts from the generator's events
+    first = logs[k].size();
+    while ((first + gen_offset[k]) % gen_period[k] != 4) first--;
+    second = first + gen_period[k];
+    $display("[%0t] backpressure: ch%0d stalled after %0d beats, sweeps at cycles %0d and %0d", $time, k, handed, first, second);
+
+    // Let a few beats through late in the first sweep
+    if (!aligned) begin
+      while (logs[k].size() < first + 200) @(posedge ch_clk[k]);
+      repeat (8) @(negedge disp_clk);
+      #0.5;
+      axis_tready = 1'b1;
+      repeat (8) @(negedge disp_clk);
+      #0.5;
+      axis_tready = 1'b0;
+    end
+
+    // Stop early in the second sweep, then free the stream
+    while (logs[k].size() < second + 16) @(posedge ch_clk[k]);
+    boards[k].allow_cut($realtime + 100000.0);
+    bridge_expect[k] = BRIDGE_EITHER;
+    adc_stop_req[k] = 1'b1;
+    repeat (10) @(posedge ch_clk[k]);
+    ready_mode = 0;
+    limit = $realtime + 400 * ch_period;
+    while (adc_stop_ack[k] !== 1'b1 && $realtime < limit) @(posedge ch_clk[k]);
+    if (adc_stop_ack[k] !== 1'b1) fail($sformatf("ch%0d adc_stop_ack never rose after a stop behind a stalled stream", k));
+    #2000;
+    if (boards[k].sweeps_cut != cut_before + 1) fail($sformatf("ch%0d closed %0d cut sweeps after a stop behind a full staging queue", k, boards[k].sweeps_cut - cut_before));
+    adc_release(k);
+    wait_status(k, 8'h03, 8'h01, "running");
+    bridge_expect[k] = BRIDGE_OPEN;
   endtask
 
   task automatic test_apb_stop();
