@@ -1338,8 +1338,10 @@ module acq_tb;
     wait_tiles(2, boards[2].tiles_checked + boards[2].tiles_unchecked + boards[2].tiles_mismatched + 1, 200000);
     if (boards[2].tiles_checked != tiles_before + 1 || boards[2].last_tile_number != ((number_before + 1) & 16'hFFFF)) fail("ch2 delivered no whole tile for the sweep under the disp reset");
 
-    // System reset while ch3 is inside a sweep packet: every channel cut and stopped
-    for (int i = 0; i < 20000 && !(open_beats[3].size() > 2 && !tile_open[3]); i++) @(posedge disp_clk);
+    // System reset while ch3 is inside a sweep packet and ch2 inside a tile packet: every channel cut
+    // and stopped. Each cut beat must carry its own packet's type, whichever beat the stream took before it.
+    for (int i = 0; i < 40000 && !(open_beats[3].size() > 2 && !tile_open[3] && tile_open[2]); i++) @(posedge disp_clk);
+    if (!(open_beats[3].size() > 2 && !tile_open[3] && tile_open[2])) fail("ch3 was never inside a sweep packet while ch2 sent a tile");
     for (int k = 0; k < 4; k++) begin
       boards[k].allow_cut($realtime + 100000.0);
       boards[k].allow_zero_cut($realtime + 100000.0);
