@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column.
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,28 @@ The plan was reviewed against the requirements before design work began (rows DR
      - minor
      - The closing beat carries a 32-bit map of lost data beats. The mask-fail count fits in the remaining 27 bits (128 columns x 65,536 cycles x 8 lanes = 2^26).
      - ``backpressure`` run
+   * - E-1
+     - A clock-stop check that watches the partition's ``ch_clk`` pin fails on the correct design during an APB stop, because that pin is wired to ``ch_clkK`` through the strip's root buffer and keeps running. It also cannot see a root gate that stays open.
+     - serious
+     - The check watches the gated clock inside partition K, the output of ``u_root_gate`` (``u_chK.clk`` in RTL, the root gate cell's ``GCLK`` pin in the netlists).
+     - ``tests/clock_stop.sh`` on RTL and on the routed netlists of both levels, seen failing with the root gate's enable held at 1
+   * - E-2
+     - The gated clock, each synchronizer's release and the drop counters' saturation are internal behaviour. The sign-off testbench may not reach inside ``dut``, runs on netlists whose internal names differ, and already has its twelve runs, so mutants seen only inside the design survive every draw.
+     - serious
+     - These checks are project scripts with small testbenches of their own, run by ``make checks`` on RTL and netlists, and a unit testbench for the counter. A disp reset inside an open packet joins the ``resets`` run. A survivor that only an internal check sees keeps its worked case, which names the script.
+     - ``tests/clock_stop.sh``, ``tests/reset_release.sh``, ``tests/split_counter.sh``, ``resets`` run, records of the 1.0.1 mutant draws
+   * - E-3
+     - An ECO that copies the resynthesized fan-in cones of the changed ``prdata`` bits brings in whole address decodes and leaves the 1.0 cones dead. Sweeping them removes cells, keeping them leaves dead logic, and either way the change exceeds 60 cells.
+     - serious
+     - The database is patched by hand. The next state of ``prdata`` bits 5, 13, 21 and 29 becomes its 1.0 function OR (a ``STATUS`` read decided AND armed K), in about 30 to 35 new cells with none removed. Fill is removed only under new cells.
+     - ``acq_top-eco`` sign-off: ``equiv`` against the resynthesized patched RTL, ``frozen`` and the ECO's goals (release 1.1)
+   * - E-4
+     - The top's leaf clock buffers already drive up to 8 sinks, the Liberty fanout limit, so a new flop joined to the nearest leaf can break the fanout check.
+     - minor
+     - Each new flop joins the nearest leaf with fewer than 8 sinks, or a new leaf buffer on the parent of the nearest leaf. Every apb_clk leaf is full, so the eight synchronizer flops get one new leaf.
+     - ``acq_top-eco`` sign-off: fanout and ``frozen`` (release 1.1)
+   * - E-5
+     - The integration notes said every domain leaves reset on the third edge. The channel controller is reset from the synchronizer's second stage and leaves on the second, so a check written from the notes fails on the correct design or misses the controller.
+     - minor
+     - :doc:`integration` (Resets) and :doc:`interface` state the controller's second-edge release. The check counts ``base_rst_n`` for the controller and ``rst_n`` for the rest of the channel.
+     - ``tests/reset_release.sh``, seen failing with the controller reset like the rest of the channel
