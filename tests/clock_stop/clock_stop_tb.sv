@@ -417,6 +417,11 @@ module clock_stop_tb;
     check_others(k, "ADC stop");
   endtask
 
+  int quiet_rises [4];
+  int quiet_falls [4];
+  int quiet_cycles [4];
+  logic quiet_level [4];
+
   initial begin
     int lost;
     failures = 0;
@@ -427,11 +432,24 @@ module clock_stop_tb;
     apb_rst_n = 1'b0;
     disp_rst_n = 1'b0;
     #400;
+    for (int k = 0; k < 4; k++) begin
+      quiet_rises[k] = gated_rises[k];
+      quiet_falls[k] = gated_falls[k];
+      quiet_cycles[k] = ch_rises[k];
+      quiet_level[k] = gated_clk[k];
+    end
     @(negedge disp_clk);
     disp_rst_n = 1'b1;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     $display("clock_stop: resets released at %0t", $time);
+
+    // Check that every channel stays stopped with its gate shut from the system reset until RUN is written
+    repeat (STOPPED_CYCLES + 4) @(posedge ch_clk[0]);
+    for (int k = 0; k < 4; k++) begin
+      check_stopped(k, "system reset", quiet_rises[k], quiet_falls[k], quiet_cycles[k],
+                    gated_rises[k], gated_falls[k], ch_rises[k], quiet_level[k]);
+    end
 
     // Start every channel and watch its gated clock
     for (int k = 0; k < 4; k++) reg_write(run_address(k), 32'h1);
