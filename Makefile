@@ -81,3 +81,4 @@ early-acq_top: $(BUILD)/acq_top/synth.v
 include flow/backend.mk
 include mk/checks.mk
 include mk/ci.mk
+include mk/eco.mk

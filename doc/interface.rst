@@ -354,14 +354,14 @@ Global registers
      - ``STATUS``
      - RO
      - 0x0202_0202
-     - Byte K for channel K: bit 0 running (bridge open), bit 1 stopped, bit 2 ADC stop request, bit 3 mask half in use, bit 4 mask swap pending
+     - Byte K for channel K: bit 0 running (bridge open), bit 1 stopped, bit 2 ADC stop request, bit 3 mask half in use, bit 4 mask swap pending, bit 5 armed (from release 1.1)
    * - 0x008
      - ``TRIG_OUT``
      - RW
      - 0
      - 0 enable, 2:1 source channel
 
-``STATUS`` bits 0, 1, 2 and 3 are synchronized copies of channel state and lag it by a few cycles. After a system reset each channel shows stopped.
+``STATUS`` bits 0, 1, 2 and 3 are synchronized copies of channel state and lag it by a few cycles. After a system reset each channel shows stopped. From release 1.1, bit 5 is 1 while channel K runs and its trigger waits for an event. It reads 0 whenever bit 1 reads 1, and it lags the channel by a few cycles like the other synchronized bits. Release 1.0 reads bit 5 as 0.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

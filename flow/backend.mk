@@ -88,24 +88,5 @@ $(TOP_VIEWS) &: $(BUILD)/acq_top/final.odb flow/lib/views.tcl constraints/acq_to
 	    $(OPENROAD) -log $(BUILD)/acq_top/logs/views_$$corner.log flow/lib/views.tcl || exit 1; \
 	done
 
-# Hand-off: routed database, DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels,
-# and the channels' insertion delays at the slow and fast corners
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff acq_top-views
+.PHONY: acq_top-views
 acq_top-views: $(TOP_VIEWS)
-handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top/final.gds $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
-	for block in acq_channel acq_top; do \
-	  mkdir -p $(HANDOFF)/$$block; \
-	  cp $(BUILD)/$$block/final.odb $(BUILD)/$$block/final.def \
-	    $(BUILD)/$$block/final.gds $(BUILD)/$$block/final.v $(BUILD)/$$block/final_slow.spef \
-	    $(BUILD)/$$block/final_typ.spef $(BUILD)/$$block/final_fast.spef $(HANDOFF)/$$block/ || exit 1; \
-	  cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$${block}_slow.lib \
-	    $(BUILD)/$$block/views/$${block}_typ.lib $(BUILD)/$$block/views/$${block}_fast.lib $(HANDOFF)/$$block/ || exit 1; \
-	  cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/ || exit 1; \
-	done
-	for corner in slow fast; do \
-	  CORNER=$$corner $(MAKE) --no-print-directory check-clocks >> $(HANDOFF)/acq_top/insertion_delays.txt || \
-	    { cat $(HANDOFF)/acq_top/insertion_delays.txt; exit 1; }; \
-	done
-	@echo "handoff: wrote $(HANDOFF)"

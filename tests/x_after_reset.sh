@@ -3,6 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${WORK_DIR:-$root/build/tests/x_after_reset}
+rtl=${RTL_DIR:-$root/rtl}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
@@ -15,10 +16,10 @@ if ! iverilog -g2012 -gsupported-assertions -gno-specify -o "$work/sim.vvp" -s x
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
-    "$root/rtl/common/acq_pkg.sv" \
-    "$root"/rtl/common/[!a]*.sv \
-    "$root"/rtl/channel/*.sv \
-    "$root"/rtl/top/*.sv \
+    "$rtl/common/acq_pkg.sv" \
+    "$rtl"/common/[!a]*.sv \
+    "$rtl"/channel/*.sv \
+    "$rtl"/top/*.sv \
     "$root/tests/x_after_reset/x_after_reset_tb.sv" > "$work/compile.log" 2>&1; then
   cat "$work/compile.log"
   echo "x_after_reset: FAIL, the design does not compile"
