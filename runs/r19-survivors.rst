@@ -132,3 +132,5 @@ Notes
 * The Interface document (Cut packets) says which packets a disp reset loses, but not what becomes of a packet that the channel starts while the reset is held or before it sees the reset end. The bench takes a sweep packet started then as lost and uncounted, and a tile whose read-out starts then as delivered whole, since a tile waits for room and was neither open nor queued at the reset. It also takes a tile lost to a disp reset as counted in the tile numbers (Tile packet: a dropped tile also counts). No run lost a whole tile to a disp reset, so that rule was not exercised.
 * The bench depends on the tile FIFO taking three data words before the staging queue fills, which the Interface document does not state. With another depth the first stop of the backpressure case would no longer reach read pointer 3, and #6 and #31 would again go unseen without the run failing.
 * Lost sweeps after a full tile cannot be filled in, because the arm after the tile's read-out has no known cycle. A long disp reset can leave the next tile of a channel unchecked for that reason; the run requires every tile checked only after the short pulse.
+
+The draws with seeds 2 and 3 on this bench, and on the further case that a first draw asked for, are recorded in run r20.

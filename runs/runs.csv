@@ -25,3 +25,5 @@ r15,a25d4ba,both,make -j2 signoff --release (clean checkout),1.055,0.000,0.065,0
 r16,b57272a,acq_top,drc with every extra rule set,,,,,0,,r11's top GDS (same DEF as r15): main and extra sets 0 to 5 clean; extra 0 took 4432 s and extra 4 5874 s
 r17,a25d4ba,both,mutant draws seeds 2 and 3,,,,,,,partition 28/30 and 26/30 pass; top 25/30 and 23/30 below 26; survivors listed
 r18,a25d4ba,both,signoff --record on the release build,1.055,0.000,0.065,0,0,302041,SIGNOFF PASS acq_channel (30) and acq_top (31); the figures written equal those recorded by r12
+r19,1d805a1,both,bench cases for the r17 survivors and split_counter unit test,,,,,,,top 3 #4 #97 #99 and partition 3 #6 #31 #93 caught by bench cases; the rest worked through; bench PASS at both levels
+r20,bee37ff,both,mutant draws seeds 2 and 3 on the 1.0.1 bench,,,,,,,partition 28/30 and 28/30 pass; top 26/30 pass (seed 2) and 24/30 below 26 (seed 3); survivors listed with the scripts that see them
