@@ -6,7 +6,7 @@ Celestar-ACQ is delivered as one hard block, ``acq_top``, which contains four pl
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, signs them off and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). No view is kept in the repository.
+``make signoff`` builds both levels from a clean checkout, patches the routed top with the ECO of release 1.1, signs off the partition, the 1.0 top and the patched top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the patched top, and the partition's are release 1.0's, which the ECO leaves unchanged. Release 1.0.1 handed off the unpatched top, which ``make acq_top-views`` still builds. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The block has 10 scan chains, each in one clock domain.
      - ``disp_clk``
      - Stream arbiter and the read side of every tile FIFO
 
-Chains ``0`` to ``7`` hold 1,547 flops each, chain 8 holds 728 and chain 9 holds 157 (run r15, ``tests/scan_shift.sh``). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+Chains ``0`` to ``7`` hold 1,547 flops each, chain 8 holds 728 and chain 9 holds 157 (run r15, ``tests/scan_shift.sh``). The ECO of release 1.1 adds twelve flops (the capture of each channel's armed state and its two-flop synchronizer into ``apb_clk``), which stay off the chains, so the chain lengths do not change (run r22). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
 
 Power
 -----
@@ -223,6 +223,11 @@ Abstract
      - Metal1 to TopMetal2 across the whole block; the partitions use Metal1 to Metal5 with a TopMetal1 grid inside
    * - Keep-outs
      - The obstructions cover the outline on every layer from Metal1 to TopMetal2, apart from the pins, so no chip-level wire may cross the block
+
+Release 1.1
+-----------
+
+Release 1.1 adds bit 5 of each ``STATUS`` byte, armed, as specified in :doc:`interface`. The change is an ECO on the routed 1.0 top: the partition, its views, the pins, the outline and every 1.0 cell keep their places, and 36 logic cells and 11 antenna diodes are added in the north band (run r22). The channel clock insertion of the patched top is 2.951 ns at most at the slow corner and 1.369 ns at the fast corner, as in release 1.0, and its IR drop and workload power are unchanged (0.58% and 160 mW). Software that reads ``STATUS`` from release 1.0 sees bit 5 as 0.
 
 Status
 ------
