@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column.
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +111,12 @@ The plan was reviewed against the requirements before design work began (rows DR
      - An ECO that copies the resynthesized fan-in cones of the changed ``prdata`` bits brings in whole address decodes and leaves the 1.0 cones dead. Sweeping them removes cells, keeping them leaves dead logic, and either way the change exceeds 60 cells.
      - serious
      - The database is patched by hand. The next state of ``prdata`` bits 5, 13, 21 and 29 becomes its 1.0 function OR (a ``STATUS`` read decided AND armed K), in about 30 to 35 new cells with none removed. Fill is removed only under new cells.
-     - ``acq_top-eco`` sign-off: ``equiv`` against the resynthesized patched RTL, ``frozen`` and the ECO's goals (release 1.1)
+     - ``acq_top-eco`` sign-off, run r22: ``equiv`` against the resynthesized patched RTL (2,305 registers and 110 outputs proved), ``frozen`` (no 1.0 cell moved or removed) and the ECO's goals (36 cells added, at most 60)
    * - E-4
      - The top's leaf clock buffers already drive up to 8 sinks, the Liberty fanout limit, so a new flop joined to the nearest leaf can break the fanout check.
      - minor
      - Each new flop joins the nearest leaf with fewer than 8 sinks, or a new leaf buffer on the parent of the nearest leaf. Every apb_clk leaf is full, so the eight synchronizer flops get one new leaf.
-     - ``acq_top-eco`` sign-off: fanout and ``frozen`` (release 1.1)
+     - ``acq_top-eco`` sign-off, run r22: electrical (fanout) and ``frozen`` clock tree
    * - E-5
      - The integration notes said every domain leaves reset on the third edge. The channel controller is reset from the synchronizer's second stage and leaves on the second, so a check written from the notes fails on the correct design or misses the controller.
      - minor
