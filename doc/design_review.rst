@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,38 @@ The plan was reviewed against the requirements before design work began (rows DR
      - minor
      - :doc:`integration` (Resets) and :doc:`interface` state the controller's second-edge release. The check counts ``base_rst_n`` for the controller and ``rst_n`` for the rest of the channel.
      - ``tests/reset_release.sh``, seen failing with the controller reset like the rest of the channel
+   * - ECO-1
+     - The patched top is handed off from a build tree without a release run, and the extra DRC rule sets, which the top's sign-off leaves out, never ran on its changed GDS.
+     - serious
+     - No design change. The release run of 1.1 and a run of every extra rule set on the patched GDS are still to come, and the README says that release 1.1 is not yet released.
+     - Open: release run of 1.1, extra DRC on the patched top
+   * - ECO-2
+     - The change touches files outside ``eco/`` (the hand-off rule, the top-level Makefile, the four-state test's RTL folder), so the 1.0 build could change.
+     - minor
+     - The 1.0 flow's stages are unchanged. The hand-off rule moved to the ECO's make file, and ``tests/x_after_reset.sh`` only gained an ``RTL_DIR`` setting, so that it can run on the patched RTL.
+     - Release run of 1.0.1 (r21) at the commit before the ECO; the release run of 1.1 must repeat the 1.0 layouts
+   * - ECO-3
+     - No test reads ``STATUS`` while an armed channel drains after a stop, before bit 1 rises, which is the only case where the AND with the running state could matter. A copy without the AND passes every run.
+     - minor
+     - None in the design. The trigger leaves its armed state in the cycle after the stop reaches it (:doc:`plan`, Armed status), so the registered state is 0 before the stopped state rises. A bench case that reads ``STATUS`` through a long drain is listed as still to come.
+     - Open: bench case with a stalled stream during a stop of an armed channel
+   * - ECO-4
+     - Bit 5 is not read around a disp reset in mid read-out.
+     - minor
+     - None in the design: the disp reset does not reach the new logic. A read in the first cycle after a disp reset is listed as still to come.
+     - Open: ``resets`` run extension
+   * - ECO-5
+     - The crossing's maximum delay was claimed but not reported, and the repeaters cover only the horizontal leg of each wire.
+     - minor
+     - The four crossings have 5.810 to 7.677 ns of slack at the slow corner against the 8.51 ns bound. The vertical leg is 143 um.
+     - Run r22 record, crossing slack table
+   * - ECO-6
+     - The twelve new flops are not on a scan chain, and a capture that reads ``STATUS`` loads ``prdata`` from them.
+     - minor
+     - :doc:`integration` (Scan) names the flops, asks ATPG to model them as non-scan cells and says that the ECO's cells are not tested by scan.
+     - ``tests/scan_shift.sh`` on the patched top (chains unchanged, run r22)
+   * - ECO-7
+     - The interface did not bound bit 5's lag, did not say which states read 0, and let bits 4 and 5 appear out of step at an arm without saying so. The plan said the armed state falls two cycles before the stopped state rises, which the trigger's stop does not do.
+     - minor
+     - :doc:`interface` gives the lag (one ``ch_clkK`` cycle and two to three ``apb_clk`` cycles), the states in which bit 5 is 0 and the independent synchronization of each bit. :doc:`plan` corrected.
+     - Bench armed model (its margins are wider than the stated lag)

@@ -198,7 +198,7 @@ The block has 10 scan chains, each in one clock domain.
      - ``disp_clk``
      - Stream arbiter and the read side of every tile FIFO
 
-Chains ``0`` to ``7`` hold 1,547 flops each, chain 8 holds 728 and chain 9 holds 157 (run r15, ``tests/scan_shift.sh``). The ECO of release 1.1 adds twelve flops (the capture of each channel's armed state and its two-flop synchronizer into ``apb_clk``), which stay off the chains, so the chain lengths do not change (run r22). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+Chains ``0`` to ``7`` hold 1,547 flops each, chain 8 holds 728 and chain 9 holds 157 (run r15, ``tests/scan_shift.sh``). The ECO of release 1.1 adds twelve flops (the capture of each channel's armed state and its two-flop synchronizer into ``apb_clk``), which stay off the chains, so the chain lengths do not change (run r22). They are the plain flops ``armed[K]``, ``u_registers.u_armed_sync.stage1[K]`` and ``u_registers.armed_sync[K]`` (K = 0 to 3). Your ATPG must model them as non-scan cells, which load in capture and are reset from ``apb_rst_n`` in test mode. A capture that reads ``STATUS`` (a transfer to 0x004 with ``psel`` high and ``pwrite`` low) loads ``prdata`` bits 5, 13, 21 and 29 from them. The ECO's cells are not tested by the scan chains. Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
 
 Power
 -----

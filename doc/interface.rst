@@ -361,7 +361,7 @@ Global registers
      - 0
      - 0 enable, 2:1 source channel
 
-``STATUS`` bits 0, 1, 2 and 3 are synchronized copies of channel state and lag it by a few cycles. After a system reset each channel shows stopped. From release 1.1, bit 5 is 1 while channel K runs and its trigger waits for an event. It reads 0 whenever bit 1 reads 1, and it lags the channel by a few cycles like the other synchronized bits. Release 1.0 reads bit 5 as 0.
+``STATUS`` bits 0, 1, 2 and 3 are synchronized copies of channel state and lag it by a few cycles. After a system reset each channel shows stopped. From release 1.1, bit 5 is 1 while channel K runs and its trigger waits for an event. It is 0 while the channel is stopped or in reset, while it clears its banks, sweeps or reads out a tile, and whenever bit 1 reads 1. Bit 5 follows the trigger's state one ``ch_clkK`` cycle and two to three ``apb_clk`` cycles later. Each bit of a ``STATUS`` byte is synchronized on its own, so two bits that change together, such as bits 4 and 5 when a pending swap is applied at an arm, can be seen one read apart. Release 1.0 reads bit 5 as 0.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

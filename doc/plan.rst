@@ -241,7 +241,7 @@ Each channel's trigger links (external and from another channel) are open only w
 Armed status
 ~~~~~~~~~~~~
 
-From release 1.1, ``STATUS`` shows for each channel whether its trigger is armed and waiting for an event. The partition already brings that state out on its pin ``stat_armed``, a decode of the trigger state that can glitch, and release 1.0 leaves the pin unconnected. The top registers the pin on a flop clocked by ``ch_clkK`` in the band beside the pin and reset with channel K, which removes the glitches. A ``sync_2ff`` beside the other ``STATUS`` synchronizers carries the registered state into ``apb_clk``, and bit 5 of byte K is its output AND the synchronized running state. Bit 5 therefore reads 0 whenever bit 1 (stopped) reads 1, however the two synchronizers settle. In practice the trigger leaves its armed state while the channel drains, so the registered state falls two ``ch_clk`` cycles before the stopped state rises, and the AND changes nothing that the ports can see.
+From release 1.1, ``STATUS`` shows for each channel whether its trigger is armed and waiting for an event. The partition already brings that state out on its pin ``stat_armed``, a decode of the trigger state that can glitch, and release 1.0 leaves the pin unconnected. The top registers the pin on a flop clocked by ``ch_clkK`` in the band beside the pin and reset with channel K, which removes the glitches. A ``sync_2ff`` beside the other ``STATUS`` synchronizers carries the registered state into ``apb_clk``, and bit 5 of byte K is its output AND the synchronized running state. Bit 5 therefore reads 0 whenever bit 1 (stopped) reads 1, however the two synchronizers settle. In practice the trigger leaves its armed state in the cycle after the stop request reaches the partition, at the start of the drain, so the registered state falls well before the stopped state rises, and the AND changes nothing that the ports can see.
 
 The crossing from ``ch_clkK`` to ``apb_clk`` is bounded like every other crossing between those clocks, by one ``ch_clk`` period of maximum delay and no hold check. The logic is twelve flops and a few gates, none of them on a scan chain.
 

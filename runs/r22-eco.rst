@@ -71,6 +71,9 @@ Figures
    * - New paths (``signoff`` slack, worst)
      -
      - hold +0.288 ns slow on ``u_armed_sync.stage1[3]`` to ``armed_sync[3]``; recovery +6.093 ns typ at ``armed[0]``
+   * - Crossing from ``armed[K]`` to ``u_armed_sync.stage1[K]``, slack against the 8.51 ns bound (OpenROAD on the final parasitics)
+     -
+     - slow 6.689, 7.677, 6.598 and 5.810 ns; fast 7.864, 8.218, 7.824 and 7.534 ns for channels 0 to 3
    * - ``ch_clk`` insertion, slow and fast (``scripts/clock_report.tcl``)
      - 2.951 and 1.369 ns at most
      - 2.951 and 1.369 ns at most
