@@ -135,13 +135,13 @@ The plan was reviewed against the requirements before design work began (rows DR
    * - ECO-3
      - No test reads ``STATUS`` while an armed channel drains after a stop, before bit 1 rises, which is the only case where the AND with the running state could matter. A copy without the AND passes every run.
      - minor
-     - None in the design. The trigger leaves its armed state in the cycle after the stop reaches it (:doc:`plan`, Armed status), so the registered state is 0 before the stopped state rises. A bench case that reads ``STATUS`` through a long drain is listed as still to come.
-     - Open: bench case with a stalled stream during a stop of an armed channel
+     - None in the design. The trigger leaves its armed state in the cycle after the stop reaches it (:doc:`plan`, Armed status), so the registered state is 0 before the stopped state rises. The bench now stops an armed channel with the stream stalled, by the ADC and by ``RUN``, and reads bit 5 until bit 1 rises. The AND itself stays unobservable at the ports.
+     - ``restart`` run of the patched bench, second ``acq_top-eco`` sign-off in run r22; fails on a capture flop that keeps its value through a stop
    * - ECO-4
      - Bit 5 is not read around a disp reset in mid read-out.
      - minor
-     - None in the design: the disp reset does not reach the new logic. A read in the first cycle after a disp reset is listed as still to come.
-     - Open: ``resets`` run extension
+     - None in the design: the disp reset does not reach the new logic. The ``resets`` run reads bit 5 in the first access after a disp reset during a read-out (0) and once the channel waits for a trigger (1).
+     - ``resets`` run of the patched bench, second ``acq_top-eco`` sign-off in run r22
    * - ECO-5
      - The crossing's maximum delay was claimed but not reported, and the repeaters cover only the horizontal leg of each wire.
      - minor

@@ -94,9 +94,14 @@ Figures
 
 The project's own checks ran on the patched top with ``make eco-checks``: flat timing in both modes and corners, insertion and skew, the top floorplan, scan shift of the top's chains, the four-state reset test on the patched RTL, and the clock-stop and reset-release scripts on the patched RTL and netlist. All passed.
 
+Second sign-off with the review's bench cases
+---------------------------------------------
+
+The review of the change asked for two more bench cases (rows ECO-3 and ECO-4 of the review table): ``STATUS`` read through a held drain after the stop of an armed channel, by the ADC and by ``RUN``, and bit 5 read in the first access after a disp reset during a tile read-out and again once the channel waits for a trigger. They are in ``eco/tb_status_armed.patch`` from commit ``d14fb44``. A capture flop that keeps its value through a stop fails only the new ``restart`` case (28 lines such as ``ch0 STATUS 20 read 300 ns after the APB stop shows armed while draining``). On the same patched database, ``signoff run signoff/acq_top-eco.toml -j 4`` at that commit gave **SIGNOFF PASS acq_top-eco** (33 checks, ``record`` passing against the figures written above), with mutants 29 of 30 and 19 of 20, coverage 99.0% and 98.7%, and 30.6 s of bench CPU time.
+
 Not done in this run
 --------------------
 
 The release run of 1.1 (a clean clone, every level from synthesis, ``--release``) has not been made. This run patched the 1.0 top of the build tree, whose layout equals release 1.0's.
 
-The bench's new checks cannot tell the AND with the running state from the armed state alone, because the trigger leaves its armed state while the channel drains, two ``ch_clk`` cycles before the stopped state rises. A copy of the patched RTL without the AND passes all twelve runs.
+The bench's checks cannot tell the AND with the running state from the armed state alone, because the trigger leaves its armed state in the cycle after a stop reaches it, long before the stopped state rises. A copy of the patched RTL without the AND passes all twelve runs.
