@@ -125,8 +125,8 @@ The plan was reviewed against the requirements before design work began (rows DR
    * - ECO-1
      - The patched top is handed off from a build tree without a release run, and the extra DRC rule sets, which the top's sign-off leaves out, never ran on its changed GDS.
      - serious
-     - No design change. The release run of 1.1 and a run of every extra rule set on the patched GDS are still to come, and the README says that release 1.1 is not yet released.
-     - Open: release run of 1.1, extra DRC on the patched top
+     - No design change. Every extra rule set ran on the patched GDS without a marker. The release run of 1.1 is still to come, and the README says that release 1.1 is not yet released.
+     - Run r23 (extra DRC); open: release run of 1.1
    * - ECO-2
      - The change touches files outside ``eco/`` (the hand-off rule, the top-level Makefile, the four-state test's RTL folder), so the 1.0 build could change.
      - minor

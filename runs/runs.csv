@@ -30,3 +30,4 @@ r20,bee37ff,both,mutant draws seeds 2 and 3 on the 1.0.1 bench,,,,,,,partition 2
 r22,9074f63,acq_top-eco,ECO on the routed 1.0 top and signoff --record,1.051,0.000,0.064,0,0,303021,SIGNOFF PASS acq_top-eco (32); 36 cells added (47 with antenna diodes); none moved or removed; 182 nets rerouted; own checks pass on the patched top
 r21,b66caa1,both,make -j2 signoff --release (clean checkout),1.055,0.000,0.065,0,0,302041,release 1.0.1: SIGNOFF PASS acq_channel (31) and acq_top (32) with lock goals faults record; own checks pass incl. clock stop and reset release on RTL and netlists; 7411 s; layouts equal r15
 r22,d14fb44,acq_top-eco,signoff on the r22 patched database with the review's bench cases,1.051,0.000,0.064,0,0,303021,SIGNOFF PASS acq_top-eco (33) with record; mutants 29/30 and 19/20; bench 30.6 s
+r23,d14fb44,acq_top-eco,drc with every extra rule set,,,,,0,,r22's patched top GDS: main and extra sets 0 to 5 clean in 5680 s

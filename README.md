@@ -12,7 +12,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 This is **release 1.0.1**. The release run r21 cloned commit `b66caa1` into an empty folder beside the locked limits and ran, with an empty `HOME` and no build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`. It built both levels from synthesis at that one commit and gave **SIGNOFF PASS** for the partition `acq_channel` (31 checks) and for the top `acq_top` (32 checks) at the release bars, with `lock` (which now includes the released RTL), `goals`, `faults` and `record` passing. The project's own checks passed on the same layouts, among them the new clock-stop and reset-release checks on RTL and on the routed netlists, and the hand-off was written. The layouts repeat release 1.0 (run r15) exactly, by DEF md5. Release 1.0.1 changes no RTL, constraint or flow script; it adds checks, bench cases and documents. Every figure below comes from run r21 unless another run is named.
 
-Release 1.1, which adds the armed bit to `STATUS` by an ECO on the routed 1.0 top, is built and signed off but **not yet released**. Run r22 patched the 1.0 top's routed database and gave **SIGNOFF PASS** for its own configuration `acq_top-eco` (32 checks, figures recorded in `runs/signoff.csv`), with 36 logic cells added and no 1.0 cell moved or removed; the own checks passed on the patched top. `make signoff` at the current commit builds the partition, the 1.0 top and the patched top, signs off all three and hands off the patched top with the 1.0 partition. The release run of 1.1 from a clean clone has not been made, and neither has a run of the kit's extra DRC rule sets on the patched GDS to its end.
+Release 1.1, which adds the armed bit to `STATUS` by an ECO on the routed 1.0 top, is built and signed off but **not yet released**. Run r22 patched the 1.0 top's routed database and gave **SIGNOFF PASS** for its own configuration `acq_top-eco` (32 checks, figures recorded in `runs/signoff.csv`), with 36 logic cells added and no 1.0 cell moved or removed; the own checks passed on the patched top. `make signoff` at the current commit builds the partition, the 1.0 top and the patched top, signs off all three and hands off the patched top with the 1.0 partition. Run r23 ran every extra DRC rule set on the patched GDS to its end: no marker. The release run of 1.1 from a clean clone has not been made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,11 +49,11 @@ Release 1.1, which adds the armed bit to `STATUS` by an ECO on the routed 1.0 to
 | Coverage | 90% of lines and branches | lines 98.7% (partition) and 99.0% (top), branches 98.7% at both | r21 |
 | Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r21, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0) and `runs/r21-release-1.0.1.rst` (1.0.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, and the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0) and `runs/r21-release-1.0.1.rst` (1.0.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`.
 
 ### Open items
 
-- Release 1.1 has no release run yet: a clean clone of the current commit, every level from synthesis, `make -j2 signoff SIGNOFF_FLAGS=--release`, which must repeat the 1.0 layouts and sign off the patched top. The kit's extra DRC rule sets have not yet run to their end on the patched top's GDS (the top's sign-off runs the main rules only, as above 10,000 cells); run r16 found the 1.0 top clean with them.
+- Release 1.1 has no release run yet: a clean clone of the current commit, every level from synthesis, `make -j2 signoff SIGNOFF_FLAGS=--release`, which must repeat the 1.0 layouts and sign off the patched top. The patched top's GDS is clean with every extra DRC rule set (run r23).
 - The top's mutant draw with seed 3 catches 24 of 30, under the bar of 85%. None of its six survivors can be seen at the ports: two keep a stopped partition's clock running and fail `tests/clock_stop.sh`, and four are reset or idle-read changes that are overwritten before any read (run r20 gives each one). The draw with seed 2 and both partition draws pass, as do the default draws in the release run. The project's scripts do not count as kills in a draw.
 - The bench cannot tell the AND of bit 5 with the running state from the armed state alone, because the trigger leaves its armed state as soon as a stop reaches it; a copy without the AND passes every run (runs r22 and the review rows ECO-3 in `doc/design_review.rst`).
 - The frozen table of the patched top lists only the clock-tree changes (the new flops and the new leaf) under `except`. `signoff` reads new cells and the fill cells removed under them as no change to pins, outline or placement, and fails on an `except` name that matches no change, so those are described in the table's reason and counted in the ECO's report instead.
