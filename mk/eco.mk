@@ -8,7 +8,8 @@ ECO_TB_PATCHES := $(wildcard eco/tb_*.patch)
 ECO_RTL = $(ECO_RTL_DIR)/common/acq_pkg.sv $(filter-out %/acq_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/common/*.sv))) \
 	$(sort $(wildcard $(ECO_RTL_DIR)/channel/*.sv)) $(sort $(wildcard $(ECO_RTL_DIR)/top/*.sv))
 
-.PHONY: eco-rtl eco-synth eco-route eco-final eco-gds eco-views eco-signoff eco-checks
+.PHONY: eco-rtl eco-synth eco-route eco-final eco-gds eco-views eco-signoff eco-checks eco-check-antenna
+.PHONY: test-status-armed test-status-armed-fault ci-function-eco
 
 eco-rtl: $(BUILD)/eco/rtl.stamp
 eco-synth: $(ECO)/synth.v
@@ -28,6 +29,25 @@ $(BUILD)/eco/rtl.stamp: $(ECO_PATCHES) $(ECO_TB_PATCHES) $(COMMON_RTL) $(sort $(
 	  patch --no-backup-if-mismatch -s -p0 -d $(BUILD)/eco < $$patch || exit 1; \
 	done
 	touch $@
+
+# STATUS bit 5 at the register file alone, with armed and stopped driven independently
+test-status-armed: $(BUILD)/eco/rtl.stamp
+	RTL_DIR=$(ECO_RTL_DIR) WORK_DIR=$(BUILD)/tests/status_armed sh tests/status_armed.sh
+
+# The same test on a copy of the patched RTL whose bit 5 drops the running term, which must fail
+test-status-armed-fault: $(BUILD)/eco/rtl.stamp
+	rm -rf $(CHECKS)/status_armed_fault
+	mkdir -p $(CHECKS)/status_armed_fault
+	cp -r $(ECO_RTL_DIR) $(CHECKS)/status_armed_fault/rtl
+	patch -s -p1 -d $(CHECKS)/status_armed_fault < tests/faults/status_armed_no_running.patch
+	RTL_DIR=$(CHECKS)/status_armed_fault/rtl WORK_DIR=$(CHECKS)/status_armed_fault/run sh tests/status_armed.sh \
+	  > $(CHECKS)/status_armed_fault/result.txt 2>&1; { grep "^ERROR" $(CHECKS)/status_armed_fault/result.txt | head -n 4; tail -n 1 $(CHECKS)/status_armed_fault/result.txt; }; \
+	  grep -q "^STATUS_ARMED FAIL$$" $(CHECKS)/status_armed_fault/result.txt && \
+	  grep -q "(armed 1, stopped 1)" $(CHECKS)/status_armed_fault/result.txt
+
+# Judge the patched RTL, its bench, coverage and mutants, as CI does for the 1.0 levels
+ci-function-eco: $(BUILD)/eco/rtl.stamp
+	signoff run signoff/acq_top-eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_top-eco
 
 # Synthesize the patched RTL, which equivalence compares with the patched database
 $(ECO)/synth.v: $(BUILD)/eco/rtl.stamp flow/lib/synth.tcl flow/lib/kit.tcl flow/acq_top/setup.tcl
@@ -92,6 +112,13 @@ eco-checks: $(ECO)/final.odb $(BUILD)/eco/rtl.stamp
 	TOP_NETLIST=$(ECO)/final.v WORK_DIR=$(ECO_CHECKS)/clock_stop_netlist sh tests/clock_stop.sh netlist
 	RTL_DIR=$(ECO_RTL_DIR) WORK_DIR=$(ECO_CHECKS)/reset_release_rtl sh tests/reset_release.sh rtl
 	TOP_NETLIST=$(ECO)/final.v WORK_DIR=$(ECO_CHECKS)/reset_release_netlist sh tests/reset_release.sh netlist
+	RTL_DIR=$(ECO_RTL_DIR) WORK_DIR=$(ECO_CHECKS)/status_armed sh tests/status_armed.sh
+	$(MAKE) --no-print-directory test-status-armed-fault
+
+# Stricter antenna check of the patched top's GDS (scripts/antenna_strict.sh; about 20 minutes, not part of
+# make signoff, like check-antenna-top)
+eco-check-antenna: $(ECO)/final.gds
+	sh scripts/antenna_strict.sh $< acq_top $(ECO_CHECKS)/antenna_top
 
 # Hand-off of release 1.1: the patched top with the 1.0 partition
 # Routed database, DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the channels' insertion

@@ -21,6 +21,7 @@ stage() {
 
 stage ci-function-channel
 stage ci-function-top
+stage ci-function-eco
 stage acq_channel-place
 stage check-floorplan
 stage early-acq_channel
@@ -29,6 +30,7 @@ stage early-acq_top
 stage test-x-after-reset
 stage test-split-counter
 stage test-latency
+stage test-status-armed
 
 [ -n "$failures" ] && echo "ci: failed stages:$failures"
 echo "ci: $passed passed, $failed failed"

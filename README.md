@@ -55,7 +55,7 @@ Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff
 
 - Release 1.1 has no release run yet: a clean clone of the current commit, every level from synthesis, `make -j2 signoff SIGNOFF_FLAGS=--release`, which must repeat the 1.0 layouts and sign off the patched top. The patched top's GDS is clean with every extra DRC rule set (run r23).
 - The top's mutant draw with seed 3 catches 24 of 30, under the bar of 85%. None of its six survivors can be seen at the ports: two keep a stopped partition's clock running and fail `tests/clock_stop.sh`, and four are reset or idle-read changes that are overwritten before any read (run r20 gives each one). The draw with seed 2 and both partition draws pass, as do the default draws in the release run. The project's scripts do not count as kills in a draw.
-- The bench cannot tell the AND of bit 5 with the running state from the armed state alone, because the trigger leaves its armed state as soon as a stop reaches it; a copy without the AND passes every run (runs r22 and the review rows ECO-3 in `doc/design_review.rst`).
+- The full bench cannot tell the AND of bit 5 with the running state from the armed state alone, because the trigger leaves its armed state as soon as a stop reaches it; a copy without the AND passes every bench run (run r22, review row ECO-3 in `doc/design_review.rst`). `tests/status_armed.sh` drives the register file alone with the two states set independently and fails on that copy (`make test-status-armed-fault`); it is a CI stage and part of `make eco-checks` from the commit after the release run's commit.
 - The frozen table of the patched top lists only the clock-tree changes (the new flops and the new leaf) under `except`. `signoff` reads new cells and the fill cells removed under them as no change to pins, outline or placement, and fails on an `except` name that matches no change, so those are described in the table's reason and counted in the ECO's report instead.
 - The bench's CPU time over its twelve runs lies close to the 40 s it is written for when the machine is loaded (39.1 s at the partition in run r21); `signoff` reports it without failing.
 - The channel trunks are buffers placed in the channels and routed by the router on Metal2 and Metal3; no TopMetal1 layer is forced on them. The plan describes what is built.
@@ -67,9 +67,9 @@ The test command is
 
     make ci
 
-It runs, as counted stages, the `signoff` function checks (lock, design, bench and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests. `.ci/run` installs what it needs and calls it.
+It runs, as counted stages, the `signoff` function checks (lock, design, bench, coverage and mutants) at both levels and on the patched RTL of release 1.1 (`signoff/acq_top-eco.toml`), the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests, among them `tests/status_armed.sh` on the patched RTL. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds both levels to GDS, patches the routed top with the ECO of release 1.1 (`flow/eco/status_armed.tcl`, with the RTL and bench changes as patches in `eco/` applied to copies under `build/eco/`), runs `signoff` on the partition, the 1.0 top and the patched top (`signoff/acq_top-eco.toml`), runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test and the latency test) and the same checks on the patched top (`make eco-checks`), and writes the hand-off of the patched top with the 1.0 partition (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
+`make signoff` builds both levels to GDS, patches the routed top with the ECO of release 1.1 (`flow/eco/status_armed.tcl`, with the RTL and bench changes as patches in `eco/` applied to copies under `build/eco/`), runs `signoff` on the partition, the 1.0 top and the patched top (`signoff/acq_top-eco.toml`), runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test and the latency test) and the same checks on the patched top, with the register-file test of `STATUS` bit 5 (`make eco-checks`), and writes the hand-off of the patched top with the 1.0 partition (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS, and `make eco-check-antenna` on the patched top's. `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
 The top's flow has a patch stage after detailed routing: it extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew, capacitance and hold on the extracted parasitics, and routes the block again when anything changed.
 
