@@ -136,7 +136,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - No test reads ``STATUS`` while an armed channel drains after a stop, before bit 1 rises, which is the only case where the AND with the running state could matter. A copy without the AND passes every run.
      - minor
      - None in the design. The trigger leaves its armed state in the cycle after the stop reaches it (:doc:`plan`, Armed status), so the registered state is 0 before the stopped state rises. The bench now stops an armed channel with the stream stalled, by the ADC and by ``RUN``, and reads bit 5 until bit 1 rises. The AND itself stays unobservable at the ports, so ``tests/status_armed.sh`` drives the register file alone with armed and stopped set independently, in all four pairs on each channel, and bounds the lag of bit 5 at two reads.
-     - ``restart`` run of the patched bench, second ``acq_top-eco`` sign-off in run r22; fails on a capture flop that keeps its value through a stop. ``tests/status_armed.sh`` (``make test-status-armed``, a CI stage and part of ``make eco-checks``) fails on a copy without the AND (``make test-status-armed-fault``); first run in run r24's record
+     - ``restart`` run of the patched bench, second ``acq_top-eco`` sign-off in run r22; fails on a capture flop that keeps its value through a stop. ``tests/status_armed.sh`` (``make test-status-armed``, a CI stage and part of ``make eco-checks``) fails on a copy without the AND (``make test-status-armed-fault``); first run in run r25
    * - ECO-4
      - Bit 5 is not read around a disp reset in mid read-out.
      - minor

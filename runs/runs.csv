@@ -31,3 +31,4 @@ r22,9074f63,acq_top-eco,ECO on the routed 1.0 top and signoff --record,1.051,0.0
 r21,b66caa1,both,make -j2 signoff --release (clean checkout),1.055,0.000,0.065,0,0,302041,release 1.0.1: SIGNOFF PASS acq_channel (31) and acq_top (32) with lock goals faults record; own checks pass incl. clock stop and reset release on RTL and netlists; 7411 s; layouts equal r15
 r22,d14fb44,acq_top-eco,signoff on the r22 patched database with the review's bench cases,1.051,0.000,0.064,0,0,303021,SIGNOFF PASS acq_top-eco (33) with record; mutants 29/30 and 19/20; bench 30.6 s
 r23,d14fb44,acq_top-eco,drc with every extra rule set,,,,,0,,r22's patched top GDS: main and extra sets 0 to 5 clean in 5680 s
+r25,03acdcc,acq_top-eco,strict antenna check and register-file test of STATUS bit 5 on r22's patched top,,,,,0,,ANTENNA_STRICT PASS 0 markers in 31 rules (about 20 min); STATUS_ARMED PASS (80 reads) and FAIL on the copy without the running term

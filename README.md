@@ -49,7 +49,7 @@ Release 1.1, which adds the armed bit to `STATUS` by an ECO on the routed 1.0 to
 | Coverage | 90% of lines and branches | lines 98.7% (partition) and 99.0% (top), branches 98.7% at both | r21 |
 | Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r21, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0) and `runs/r21-release-1.0.1.rst` (1.0.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0) and `runs/r21-release-1.0.1.rst` (1.0.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`.
 
 ### Open items
 
@@ -59,7 +59,7 @@ Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff
 - The frozen table of the patched top lists only the clock-tree changes (the new flops and the new leaf) under `except`. `signoff` reads new cells and the fill cells removed under them as no change to pins, outline or placement, and fails on an `except` name that matches no change, so those are described in the table's reason and counted in the ECO's report instead.
 - The bench's CPU time over its twelve runs lies close to the 40 s it is written for when the machine is loaded (39.1 s at the partition in run r21); `signoff` reports it without failing.
 - The channel trunks are buffers placed in the channels and routed by the router on Metal2 and Metal3; no TopMetal1 layer is forced on them. The plan describes what is built.
-- The stricter antenna check of the top's GDS (`make check-antenna-top`) is not part of `make signoff`, because it takes about 20 minutes. It found 0 markers on run r11's GDS, whose layout the releases repeat, and 989 with the diodes taken out (`make check-antenna-top-fault`). It has not run on the patched top.
+- The stricter antenna check of the top's GDS (`make check-antenna-top`) is not part of `make signoff`, because it takes about 20 minutes. It found 0 markers on run r11's GDS, whose layout the releases repeat, and 989 with the diodes taken out (`make check-antenna-top-fault`). On the patched top of run r22 it found 0 markers (`make eco-check-antenna`, run r25).
 
 ## Building and testing
 
