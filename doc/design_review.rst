@@ -125,13 +125,13 @@ The plan was reviewed against the requirements before design work began (rows DR
    * - ECO-1
      - The patched top is handed off from a build tree without a release run, and the extra DRC rule sets, which the top's sign-off leaves out, never ran on its changed GDS.
      - serious
-     - No design change. Every extra rule set ran on the patched GDS without a marker. The release run of 1.1 is still to come, and the README says that release 1.1 is not yet released.
-     - Run r23 (extra DRC); open: release run of 1.1
+     - No design change. Every extra rule set ran on the patched GDS without a marker, and the stricter antenna check found none. The release run of 1.1 built the patched top from a clean clone and signed it off with the partition and the 1.0 top.
+     - Run r23 (extra DRC), run r25 (strict antenna), release run r24 (SIGNOFF PASS at all three, patched DEF equal to r22's)
    * - ECO-2
      - The change touches files outside ``eco/`` (the hand-off rule, the top-level Makefile, the four-state test's RTL folder), so the 1.0 build could change.
      - minor
      - The 1.0 flow's stages are unchanged. The hand-off rule moved to the ECO's make file, and ``tests/x_after_reset.sh`` only gained an ``RTL_DIR`` setting, so that it can run on the patched RTL.
-     - Release run of 1.0.1 (r21) at the commit before the ECO; the release run of 1.1 must repeat the 1.0 layouts
+     - Release run of 1.0.1 (r21) at the commit before the ECO; release run of 1.1 (r24), whose partition and 1.0 top DEFs equal r15's and r21's by md5
    * - ECO-3
      - No test reads ``STATUS`` while an armed channel drains after a stop, before bit 1 rises, which is the only case where the AND with the running state could matter. A copy without the AND passes every run.
      - minor

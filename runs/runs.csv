@@ -32,3 +32,4 @@ r21,b66caa1,both,make -j2 signoff --release (clean checkout),1.055,0.000,0.065,0
 r22,d14fb44,acq_top-eco,signoff on the r22 patched database with the review's bench cases,1.051,0.000,0.064,0,0,303021,SIGNOFF PASS acq_top-eco (33) with record; mutants 29/30 and 19/20; bench 30.6 s
 r23,d14fb44,acq_top-eco,drc with every extra rule set,,,,,0,,r22's patched top GDS: main and extra sets 0 to 5 clean in 5680 s
 r25,03acdcc,acq_top-eco,strict antenna check and register-file test of STATUS bit 5 on r22's patched top,,,,,0,,ANTENNA_STRICT PASS 0 markers in 31 rules (about 20 min); STATUS_ARMED PASS (80 reads) and FAIL on the copy without the running term
+r24,95403a9,both,make -j2 signoff --release (clean checkout; release 1.1),1.051,0.000,0.064,0,0,303021,release 1.1: SIGNOFF PASS acq_channel (31) acq_top (32) acq_top-eco (33) with lock goals faults record; ECO 36 cells added 0 moved 182 nets rerouted stage 864 s; own checks pass on both tops; 8977 s; layouts equal r15 and r22
