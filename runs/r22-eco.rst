@@ -102,6 +102,6 @@ The review of the change asked for two more bench cases (rows ECO-3 and ECO-4 of
 Not done in this run
 --------------------
 
-The release run of 1.1 (a clean clone, every level from synthesis, ``--release``) has not been made. This run patched the 1.0 top of the build tree, whose layout equals release 1.0's.
+The release run of 1.1 (a clean clone, every level from synthesis, ``--release``) has not been made. This run patched the 1.0 top of the build tree, whose layout equals release 1.0's. It was made later as run r24 (``runs/r24-release-1.1.rst``).
 
 The bench's checks cannot tell the AND with the running state from the armed state alone, because the trigger leaves its armed state in the cycle after a stop reaches it, long before the stopped state rises. A copy of the patched RTL without the AND passes all twelve runs.
