@@ -81,4 +81,3 @@ early-acq_top: $(BUILD)/acq_top/synth.v
 include flow/backend.mk
 include mk/checks.mk
 include mk/ci.mk
-include mk/eco.mk

@@ -98,3 +98,40 @@ check-antenna-top-fault: $(BUILD)/acq_top/final.gds
 	sh scripts/antenna_strict.sh $(CHECKS)/antenna_top_fault/no_diodes.gds acq_top $(CHECKS)/antenna_top_fault \
 	  > $(CHECKS)/antenna_top_fault/result.txt; cat $(CHECKS)/antenna_top_fault/result.txt; \
 	  grep -Eq '^ANTENNA_STRICT FAIL: [1-9][0-9]* markers$$' $(CHECKS)/antenna_top_fault/result.txt
+
+# STATUS bit 5 at the register file alone, with armed and stopped driven independently
+.PHONY: test-status-armed test-status-armed-fault
+test-status-armed:
+	sh tests/status_armed.sh
+
+# The same test on a copy of the RTL whose bit 5 drops the running term, which must fail
+test-status-armed-fault:
+	rm -rf $(CHECKS)/status_armed_fault
+	mkdir -p $(CHECKS)/status_armed_fault
+	cp -r rtl $(CHECKS)/status_armed_fault/rtl
+	patch -s -p1 -d $(CHECKS)/status_armed_fault < tests/faults/status_armed_no_running.patch
+	RTL_DIR=$(CHECKS)/status_armed_fault/rtl WORK_DIR=$(CHECKS)/status_armed_fault/run sh tests/status_armed.sh \
+	  > $(CHECKS)/status_armed_fault/result.txt 2>&1; { grep "^ERROR" $(CHECKS)/status_armed_fault/result.txt | head -n 4; tail -n 1 $(CHECKS)/status_armed_fault/result.txt; }; \
+	  grep -q "^STATUS_ARMED FAIL$$" $(CHECKS)/status_armed_fault/result.txt && \
+	  grep -q "(armed 1, stopped 1)" $(CHECKS)/status_armed_fault/result.txt
+
+# Hand-off: routed database, DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the channels'
+# insertion delays at the slow and fast corners, measured on the top
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top/final.gds $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	for block in acq_channel acq_top; do \
+	  source=$(BUILD)/$$block; \
+	  mkdir -p $(HANDOFF)/$$block; \
+	  cp $$source/final.odb $$source/final.def $$source/final.gds $$source/final.v $$source/final_slow.spef \
+	    $$source/final_typ.spef $$source/final_fast.spef $(HANDOFF)/$$block/ || exit 1; \
+	  cp $$source/views/$$block.lef $$source/views/$${block}_slow.lib \
+	    $$source/views/$${block}_typ.lib $$source/views/$${block}_fast.lib $(HANDOFF)/$$block/ || exit 1; \
+	  cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/ || exit 1; \
+	done
+	for corner in slow fast; do \
+	  CORNER=$$corner $(MAKE) --no-print-directory check-clocks >> $(HANDOFF)/acq_top/insertion_delays.txt || \
+	    { cat $(HANDOFF)/acq_top/insertion_delays.txt; exit 1; }; \
+	done
+	@echo "handoff: wrote $(HANDOFF)"

@@ -33,9 +33,7 @@ pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def $(BUILD)
 	EXTRA_LEFS=$(CURDIR)/$(BUILD)/acq_channel/views/acq_channel.lef \
 	  klayout -zz -rd def_file=$(BUILD)/acq_top/final.def -rd image=doc/images/acq_top_routed.png -rd size=1000 -r scripts/layout_image.py
 
-# Build both levels to GDS, patch the 1.0 top by the ECO and sign off all three, the channel first, then run
-# the own checks on both tops and write the hand-off
-signoff: acq_channel-signoff acq_top-signoff eco-signoff
-	$(MAKE) checks test-x-after-reset test-split-counter test-latency
-	$(MAKE) eco-checks
+# Build both levels to GDS and sign off each, the channel first, then run the own checks and write the hand-off
+signoff: acq_channel-signoff acq_top-signoff
+	$(MAKE) checks test-x-after-reset test-split-counter test-latency test-status-armed test-status-armed-fault
 	$(MAKE) handoff

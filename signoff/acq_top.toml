@@ -52,6 +52,11 @@ patch = "tests/faults/pready_unknown.patch"
 command = "sh tests/x_after_reset.sh"
 says = "X_AFTER_RESET FAIL"
 
+# Outline of the top with the north band cut to about half its height
+[[goal]]
+figure = "die_area_um2"
+max = 8700000
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_ch*/scan_in*" = 0 }
@@ -81,6 +86,11 @@ reason = "Gray pointers of the tile FIFOs, each through three flops"
 scheme = "synchroniser"
 from = ["g_channel[*].u_bridge.acknowledge", "g_channel[*].u_bridge.closed", "g_channel[*].u_bridge.request", "g_channel[*].u_bridge.stop_req", "g_channel[*].u_control.run", "g_channel[*].u_control.stopped", "g_channel[*].u_reset.released", "u_ch*.stat_half", "u_disp_reset.released", "u_trigger.g_link[*].link_acknowledge", "u_trigger.g_link[*].link_start_request", "u_trigger.g_link[*].u_request_sync.d", "u_trigger.start_seen"]
 reason = "handshake, reset and status levels, each from one flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["armed*"]
+reason = "the armed state, registered on each channel clock at the partition's pin and synchronized into apb_clk for STATUS"
 
 [[crossing]]
 scheme = "reset"

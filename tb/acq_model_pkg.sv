@@ -245,8 +245,17 @@ package acq_model_pkg;
     int      last_cycle;
     bit      complete;
     bit      inferred;
+    bit      cut;
+    bit      ambiguous;
+    int      tile_role;
+    realtime tile_sent_at;
     config_t cfg;
     int      cycles[$];
+
+    // Role in its tile: -1 not known, 0 followed by another sweep, 1 last before the read-out
+    function new();
+      tile_role = -1;
+    endfunction
   endclass
 
   // Valid cycles of a sweep, as far as the log reaches
@@ -522,6 +531,7 @@ package acq_model_pkg;
       entry.epoch = epoch;
       entry.restart = 1;
       entry.reset = 1;
+      entry.noted_at = $realtime;
       entry.cfg = cfg;
       configs.push_back(entry);
       arm_low[epoch] = cycle;
@@ -852,6 +862,8 @@ package acq_model_pkg;
       end
       if (match_count > 1) $display("[%0t] note: %s sweep %0d fits %0d starts, the first is taken", $time, name, number, match_count);
       sweep = chosen;
+      sweep.cut = cut;
+      sweep.ambiguous = match_count > 1;
 
       // Sample index base
       if (!base_known) begin
@@ -1067,6 +1079,8 @@ package acq_model_pkg;
       end else if (!cut && !partial) begin
         if (verbose) $display("[%0t] %s tile %0d checked: %0d sweeps from cycle %0d, %0d hits dropped", $time, name, number_field, need, tile_sweeps[0].start, model.dropped);
         tiles_checked++;
+        foreach (tile_sweeps[i]) tile_sweeps[i].tile_role = (i == tile_sweeps.size() - 1) ? 1 : 0;
+        tile_sweeps[tile_sweeps.size() - 1].tile_sent_at = $realtime;
         foreach (model.counts[i]) if (model.counts[i] >= 255) saturated_bins++;
         drops_model += model.dropped;
         samples = model.total_samples();
@@ -1102,6 +1116,269 @@ package acq_model_pkg;
     function void report();
       $display("%s: %0d sweeps checked, %0d cut, %0d tiles checked, %0d mismatched, %0d not checked, %0d cut, %0d lost packets, %0d lost beats, %0d packets ended by a disp reset",
                name, sweeps_checked, sweeps_cut, tiles_checked, tiles_mismatched, tiles_unchecked, tiles_cut, lost_seen, beats_lost, packets_reset);
+    endfunction
+  endclass
+
+  // Cycles from a restart edge to the first armed cycle: an 8-cycle hold, the release and a 512-word bank clear.
+  // A flush clears the banks the same way from the cycle it lands in.
+  localparam int CLEAR_MIN_CYCLES = 515;
+  localparam int CLEAR_MAX_CYCLES = 530;
+  localparam int FLUSH_CYCLES     = 512;
+
+  // A tile read-out ends only once all but the few buffered of its 1,025 beats have left on the
+  // stream, at most one per disp_clk cycle
+  localparam real READOUT_MIN_NS = 9000.0;
+
+  // STATUS trails the channel by the armed flop, two synchronizer stages and the read
+  localparam real STATUS_LAG_NS   = 300.0;
+  localparam real ARMED_MARGIN_NS = 1000.0;
+
+  localparam real NEVER_NS = 1.0e15;
+
+  // Armed state of one channel, against bit 5 of its STATUS byte
+  class armed_model;
+    channel_scoreboard board;
+    channel_log        log;
+    real               read_at[$];
+    logic [7:0]        read_value[$];
+    real               halts[$];
+    real               system_resets[$];
+    real               restarts[$];
+    real               cuts[$];
+    sweep_record       sweep_list[$];
+    real               sweep_start[$];
+    real               sweep_end[$];
+    int                sweep_generation[$];
+    real               span_from[$];
+    real               span_to[$];
+    bit                span_value[$];
+    int                compared_armed;
+    int                compared_idle;
+    int                stopped_reads;
+
+    function new(channel_scoreboard channel_board);
+      board = channel_board;
+      log = channel_board.log;
+      compared_armed = 0;
+      compared_idle = 0;
+      stopped_reads = 0;
+
+      // Every channel starts stopped
+      halts.push_back(0.0);
+    endfunction
+
+    // One STATUS read: bits 7:6 are 0, and bit 5 is 0 while bit 1 shows the channel stopped
+    function void note_read(logic [7:0] value);
+      read_at.push_back($realtime);
+      read_value.push_back(value);
+      if (value[7:6] !== 2'b00) fail($sformatf("%s STATUS byte %h has bits 7:6 set", board.name, value));
+      if (value[1] === 1'b1) begin
+        stopped_reads++;
+        if (value[5] !== 1'b0) fail($sformatf("%s STATUS byte %h shows armed while stopped", board.name, value));
+      end
+    endfunction
+
+    // RUN written to 0 or an ADC stop request: the armed state may end from here on
+    function void note_halt();
+      halts.push_back($realtime);
+    endfunction
+
+    // System reset: the armed flop clears at once
+    function void note_system_reset();
+      halts.push_back($realtime);
+      system_resets.push_back($realtime);
+    endfunction
+
+    function real cycle_time(int cycle);
+      if (cycle >= log.size()) return NEVER_NS;
+      return log.stamp[cycle];
+    endfunction
+
+    function real cycles_after(real when, int cycles);
+      if (when >= NEVER_NS) return NEVER_NS;
+      return cycle_time(log.cycle_at(when) + cycles);
+    endfunction
+
+    // First halt, or edge of a flush window, at or after a time
+    function real next_cut(real when);
+      real found;
+      found = NEVER_NS;
+      foreach (cuts[i]) if (cuts[i] >= when && cuts[i] < found) found = cuts[i];
+      return found;
+    endfunction
+
+    // Halted and not yet restarted at a time
+    function bit halted_at(real when);
+      real last_halt;
+      last_halt = -1.0;
+      foreach (halts[i]) if (halts[i] <= when && halts[i] > last_halt) last_halt = halts[i];
+      if (last_halt < 0.0) return 0;
+      foreach (restarts[i]) if (restarts[i] > last_halt && restarts[i] <= when) return 0;
+      return 1;
+    endfunction
+
+    // Restart epoch of an epoch, from which sweep numbers count from 0
+    function int generation(int epoch);
+      int found;
+      found = -1;
+      foreach (board.configs[i]) begin
+        if (board.configs[i].reset && board.configs[i].epoch <= epoch && board.configs[i].epoch > found) found = board.configs[i].epoch;
+      end
+      return found;
+    endfunction
+
+    // Restart edge, between the last read still showing the channel stopped and the first that does not
+    function void restart_edge(real noted, output real earliest, output real latest);
+      earliest = noted;
+      latest = NEVER_NS;
+      foreach (read_at[i]) begin
+        if (read_at[i] < noted) continue;
+        if (read_value[i][1] !== 1'b1) begin
+          latest = read_at[i];
+          return;
+        end
+        if (read_at[i] - STATUS_LAG_NS > earliest) earliest = read_at[i] - STATUS_LAG_NS;
+      end
+    endfunction
+
+    // Start of the stop that a restart ends: the first of the reads just before it that show the
+    // channel stopped, or a system reset after the last read that did not
+    function real stop_start(real noted);
+      real from;
+      real running_seen;
+      from = noted;
+      running_seen = -1.0;
+      for (int i = read_at.size() - 1; i >= 0; i--) begin
+        if (read_at[i] >= noted) continue;
+        if (read_value[i][1] !== 1'b1) begin
+          running_seen = read_at[i];
+          break;
+        end
+        from = read_at[i];
+      end
+      foreach (system_resets[i]) if (system_resets[i] > running_seen && system_resets[i] < from) from = system_resets[i];
+      return from;
+    endfunction
+
+    function void add_span(real from, real to, bit value);
+      if (to <= from) return;
+      span_from.push_back(from);
+      span_to.push_back(to);
+      span_value.push_back(value);
+    endfunction
+
+    // Armed from an arm between two times until the next sweep. Claimed only when nothing may have
+    // stopped or flushed the channel since the event and the next known sweep carries the next
+    // number, so that no sweep whose packet was lost can hide in between.
+    function void arm_after(real event_at, real earliest, real latest, int epoch_generation);
+      int  previous_number;
+      int  next;
+      real armed_until;
+      if (latest >= NEVER_NS || halted_at(event_at) || next_cut(event_at) <= latest) return;
+      previous_number = -1;
+      next = -1;
+      foreach (sweep_list[i]) begin
+        if (sweep_generation[i] != epoch_generation) continue;
+        if (sweep_start[i] < earliest) previous_number = sweep_list[i].number;
+        else if (next < 0) next = i;
+      end
+      if (next < 0 || sweep_list[next].number != ((previous_number + 1) & 4095)) return;
+      armed_until = sweep_start[next];
+      if (next_cut(event_at) < armed_until) armed_until = next_cut(event_at);
+      add_span(latest, armed_until, 1);
+    endfunction
+
+    // Spans of certain state, and the reads well inside them
+    function void check(real margin);
+      real earliest;
+      real latest;
+      real low_time;
+      real readout_end;
+      int  expected;
+      bit  conflict;
+
+      // Collect stop ends and cut points
+      restarts.delete();
+      cuts = halts;
+      foreach (board.configs[i]) begin
+        if (board.configs[i].reset) begin
+          restarts.push_back(board.configs[i].noted_at);
+        end else if (board.configs[i].restart) begin
+          cuts.push_back(cycle_time(board.configs[i].low));
+          cuts.push_back(cycle_time(board.configs[i].high + 4));
+        end
+      end
+
+      // Sort the known sweeps by start
+      sweep_list = board.all_starts;
+      sweep_list.sort(sweep) with (sweep.start);
+      sweep_start.delete();
+      sweep_end.delete();
+      sweep_generation.delete();
+      foreach (sweep_list[i]) begin
+        sweep_start.push_back(cycle_time(sweep_list[i].start));
+        sweep_end.push_back(sweep_list[i].complete ? cycle_time(sweep_list[i].last_cycle) : NEVER_NS);
+        if (sweep_list[i].cut || !sweep_list[i].complete) begin
+          if (next_cut(sweep_start[i]) < sweep_end[i]) sweep_end[i] = next_cut(sweep_start[i]);
+        end
+        sweep_generation.push_back(generation(sweep_list[i].epoch));
+      end
+
+      // Add each stop and the bank clear after its restart
+      foreach (board.configs[i]) begin
+        if (!board.configs[i].reset) continue;
+        restart_edge(board.configs[i].noted_at, earliest, latest);
+        add_span(stop_start(board.configs[i].noted_at), cycles_after(earliest, CLEAR_MIN_CYCLES), 0);
+        arm_after(board.configs[i].noted_at, cycles_after(earliest, CLEAR_MIN_CYCLES), cycles_after(latest, CLEAR_MAX_CYCLES), board.configs[i].epoch);
+      end
+
+      // Add the bank clear after each flush
+      foreach (board.configs[i]) begin
+        if (board.configs[i].reset || !board.configs[i].restart) continue;
+        low_time = cycle_time(board.configs[i].low);
+        add_span(cycle_time(board.configs[i].high + 4), cycles_after(low_time, FLUSH_CYCLES), 0);
+        arm_after(low_time, cycles_after(low_time, FLUSH_CYCLES), cycle_time(board.configs[i].high + CLEAR_MAX_CYCLES), generation(board.configs[i].epoch));
+      end
+
+      // Add the sweeps and tile read-outs. A start taken from several that fit its packet may be
+      // early, so that sweep claims no span.
+      foreach (sweep_list[i]) begin
+        if (!sweep_list[i].ambiguous) add_span(sweep_start[i], sweep_end[i], 0);
+        if (!sweep_list[i].complete || sweep_list[i].cut) continue;
+        if (sweep_list[i].tile_role == 0) begin
+          arm_after(sweep_end[i], sweep_end[i], cycle_time(sweep_list[i].last_cycle + ARM_SLACK), sweep_generation[i]);
+        end else if (sweep_list[i].tile_role == 1) begin
+          readout_end = sweep_end[i] + READOUT_MIN_NS;
+          if (sweep_list[i].tile_sent_at < readout_end) readout_end = sweep_list[i].tile_sent_at;
+          if (next_cut(sweep_end[i]) < readout_end) readout_end = next_cut(sweep_end[i]);
+          add_span(sweep_end[i], readout_end, 0);
+          arm_after(sweep_end[i], sweep_end[i] + READOUT_MIN_NS, sweep_list[i].tile_sent_at, sweep_generation[i]);
+        end
+      end
+
+      // Compare the reads of a running channel
+      foreach (read_at[i]) begin
+        if (read_value[i][1] === 1'b1) continue;
+        expected = -1;
+        conflict = 0;
+        foreach (span_from[s]) begin
+          if (span_from[s] > read_at[i] - margin || span_to[s] < read_at[i] + margin) continue;
+          if (expected < 0) expected = int'(span_value[s]);
+          else if (expected != int'(span_value[s])) conflict = 1;
+        end
+        if (conflict) begin
+          fail($sformatf("%s armed model holds both states at %0.1f ns", board.name, read_at[i]));
+        end else if (expected >= 0) begin
+          if (read_value[i][5] !== expected[0]) fail($sformatf("%s STATUS byte %h read at %0.1f ns: armed bit %b, model %0d", board.name, read_value[i], read_at[i], read_value[i][5], expected));
+          if (expected == 1) compared_armed++;
+          else compared_idle++;
+        end
+      end
+    endfunction
+
+    function void report();
+      $display("%s: %0d STATUS reads compared with the armed model, %0d armed and %0d not armed; %0d reads while stopped",
+               board.name, compared_armed + compared_idle, compared_armed, compared_idle, stopped_reads);
     endfunction
   endclass
 

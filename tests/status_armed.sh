@@ -1,10 +1,10 @@
 #!/bin/sh
-# STATUS bit 5 (armed, release 1.1) at the register file alone
-# Runs tests/status_armed/status_armed_tb.sv on the patched RTL of release 1.1 (make eco-rtl writes it under
-# build/eco/rtl), which drives armed and stopped independently, as the full bench cannot.
+# STATUS bit 5 (armed) at the register file alone
+# Runs tests/status_armed/status_armed_tb.sv on apb_regs, driving armed and stopped independently, as the
+# full bench cannot.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${RTL_DIR:-$root/build/eco/rtl}
+rtl=${RTL_DIR:-$root/rtl}
 work=${WORK_DIR:-$root/build/tests/status_armed}
 limit=${TIME_LIMIT:-120}
 mkdir -p "$work"
@@ -20,7 +20,7 @@ for file in "$rtl/common/acq_pkg.sv" "$rtl/common/sync_2ff.sv" "$rtl/top/apb_reg
     "$root/tests/status_armed/status_armed_tb.sv"; do
   [ -r "$file" ] || fail "missing $file"
 done
-grep -q "armed_sync" "$rtl/top/apb_regs.sv" || fail "$rtl/top/apb_regs.sv has no armed synchronizer (not the patched RTL)"
+grep -q "armed_sync" "$rtl/top/apb_regs.sv" || fail "$rtl/top/apb_regs.sv has no armed synchronizer"
 echo "status_armed: RTL from $rtl"
 
 # Compile the register file alone

@@ -19,7 +19,12 @@ set partition_master acq_channel
 set partition_gap 30.0
 set partition_row_y 20.0
 set band_utilization 40.0
-set band_min_height 360.0
+set band_min_height 170.0
+# BAND_HEIGHT overrides the band's height for trial runs only; leave it unset in a release build
+if {[info exists ::env(BAND_HEIGHT)] && $::env(BAND_HEIGHT) ne ""} {
+  set band_min_height $::env(BAND_HEIGHT)
+  set band_utilization 100.0
+}
 # Keep the core 2 um inside the die, because rails and straps on a core edge stick out of the die
 set core_margin 2.0
 set extra_lefs [list $::env(OUT_DIR)/../acq_channel/views/acq_channel.lef]

@@ -82,12 +82,25 @@ module acq_top
   logic [CHANNELS-1:0][7:0]  mask_addr;
   logic [CHANNELS-1:0][15:0] mask_data;
   logic [CHANNELS-1:0]       stat_half;
+  logic [CHANNELS-1:0]       stat_armed;
+  logic [CHANNELS-1:0]       armed;
   logic [CHANNELS-1:0][31:0] stat_drops;
   logic [CHANNELS-1:0][15:0] stat_lost_packets;
 
+  // Request bus and read return between apb_regs and the channel register units
+  logic [1:0]                req_channel;
+  logic [3:0]                req_offset;
+  logic [31:0]               req_wdata;
+  logic [3:0]                req_strb;
+  logic                      req_write;
+  logic                      req_start;
+  logic [1:0]                req_operation;
+  logic [CHANNELS:0][31:0]   channel_return;
+  logic [CHANNELS-1:0]       swap_pending;
+  logic [CHANNELS-1:0]       half_sync;
+
   // Bridges
   logic [CHANNELS-1:0]       bridge_start;
-  logic [1:0]                bridge_operation;
   logic [CHANNELS-1:0]       bridge_launch;
   logic [CHANNELS-1:0]       bridge_done;
   logic [CHANNELS-1:0][31:0] bridge_result;
@@ -189,12 +202,57 @@ module acq_top
       .writer_reset(writer_reset[k])
     );
 
+    // Register the armed decode before it crosses to apb_clk
+    always_ff @(posedge ch_clk[k] or negedge channel_rst_n[k]) begin
+      if (!channel_rst_n[k]) begin
+        armed[k] <= 1'b0;
+      end else begin
+        armed[k] <= stat_armed[k];
+      end
+    end
+
+    // Hold the channel's registers, on apb_clk with the APB reset
+    channel_regs #(
+      .CHANNEL(2'(k))
+    ) u_regs (
+      .clk(apb_clk),
+      .rst_n(apb_reset_n),
+      .req_channel(req_channel),
+      .req_offset(req_offset),
+      .req_wdata(req_wdata),
+      .req_strb(req_strb),
+      .req_write(req_write),
+      .req_start(req_start),
+      .req_operation(req_operation),
+      .return_in(channel_return[k + 1]),
+      .return_out(channel_return[k]),
+      .swap_pending(swap_pending[k]),
+      .half_sync(half_sync[k]),
+      .bridge_start(bridge_start[k]),
+      .bridge_launch(bridge_launch[k]),
+      .bridge_done(bridge_done[k]),
+      .bridge_result(bridge_result[k]),
+      .half_in_use(stat_half[k]),
+      .run(run[k]),
+      .cfg_level_low(cfg_level_low[k]),
+      .cfg_level_high(cfg_level_high[k]),
+      .cfg_falling(cfg_falling[k]),
+      .cfg_source(cfg_source[k]),
+      .cfg_source_channel(cfg_source_channel[k]),
+      .cfg_decimation(cfg_decimation[k]),
+      .cfg_sweeps(cfg_sweeps[k]),
+      .cfg_mask_enable(cfg_mask_enable[k]),
+      .cfg_mask_half(cfg_mask_half[k]),
+      .mask_addr(mask_addr[k]),
+      .mask_data(mask_data[k])
+    );
+
     // Pass register accesses to the channel
     channel_bridge u_bridge (
       .apb_clk(apb_clk),
       .apb_rst_n(apb_reset_n),
       .start(bridge_start[k]),
-      .start_operation(bridge_operation),
+      .start_operation(req_operation),
       .launch(bridge_launch[k]),
       .done(bridge_done[k]),
       .result(bridge_result[k]),
@@ -233,7 +291,7 @@ module acq_top
     .mask_addr(mask_addr[0]),
     .mask_data(mask_data[0]),
     .stat_half(stat_half[0]),
-    .stat_armed(),
+    .stat_armed(stat_armed[0]),
     .stat_drops(stat_drops[0]),
     .stat_lost_packets(stat_lost_packets[0]),
     .trig_in(trig_in[0]),
@@ -273,7 +331,7 @@ module acq_top
     .mask_addr(mask_addr[1]),
     .mask_data(mask_data[1]),
     .stat_half(stat_half[1]),
-    .stat_armed(),
+    .stat_armed(stat_armed[1]),
     .stat_drops(stat_drops[1]),
     .stat_lost_packets(stat_lost_packets[1]),
     .trig_in(trig_in[1]),
@@ -313,7 +371,7 @@ module acq_top
     .mask_addr(mask_addr[2]),
     .mask_data(mask_data[2]),
     .stat_half(stat_half[2]),
-    .stat_armed(),
+    .stat_armed(stat_armed[2]),
     .stat_drops(stat_drops[2]),
     .stat_lost_packets(stat_lost_packets[2]),
     .trig_in(trig_in[2]),
@@ -353,7 +411,7 @@ module acq_top
     .mask_addr(mask_addr[3]),
     .mask_data(mask_data[3]),
     .stat_half(stat_half[3]),
-    .stat_armed(),
+    .stat_armed(stat_armed[3]),
     .stat_drops(stat_drops[3]),
     .stat_lost_packets(stat_lost_packets[3]),
     .trig_in(trig_in[3]),
@@ -392,7 +450,10 @@ module acq_top
     .axis_tuser(axis_tuser)
   );
 
-  // Registers
+  // The easternmost unit starts the read return
+  assign channel_return[CHANNELS] = 32'd0;
+
+  // APB slave, global registers and decode
   apb_regs u_registers (
     .clk(apb_clk),
     .rst_n(apb_reset_n),
@@ -407,26 +468,20 @@ module acq_top
     .pslverr(apb_pslverr),
     .adc_stop_req(adc_stop_req),
     .stopped(stopped),
-    .half_in_use(stat_half),
-    .bridge_start(bridge_start),
-    .bridge_operation(bridge_operation),
-    .bridge_launch(bridge_launch),
+    .armed(armed),
     .bridge_done(bridge_done),
     .bridge_closing(bridge_closing),
-    .bridge_result(bridge_result),
     .bridge_closed(bridge_closed),
-    .run(run),
-    .cfg_level_low(cfg_level_low),
-    .cfg_level_high(cfg_level_high),
-    .cfg_falling(cfg_falling),
-    .cfg_source(cfg_source),
-    .cfg_source_channel(cfg_source_channel),
-    .cfg_decimation(cfg_decimation),
-    .cfg_sweeps(cfg_sweeps),
-    .cfg_mask_enable(cfg_mask_enable),
-    .cfg_mask_half(cfg_mask_half),
-    .mask_addr(mask_addr),
-    .mask_data(mask_data),
+    .req_channel(req_channel),
+    .req_offset(req_offset),
+    .req_wdata(req_wdata),
+    .req_strb(req_strb),
+    .req_write(req_write),
+    .req_start(req_start),
+    .req_operation(req_operation),
+    .channel_return(channel_return[0]),
+    .swap_pending(swap_pending),
+    .half_sync(half_sync),
     .trig_out_enable(trig_out_enable),
     .trig_out_channel(trig_out_channel)
   );

@@ -1,4 +1,8 @@
-// APB slave and register file
+// APB slave, global registers and address decode
+//
+// Channel registers live in one channel_regs unit per channel, placed with the channel above its partition.
+// This module decodes each access once, drives the request bus that runs east to the units, and answers
+// from the read return that comes back west, within the same setup cycle as a local register.
 
 module apb_regs
   import acq_pkg::*;
@@ -20,30 +24,26 @@ module apb_regs
   // Channel state
   input  logic [CHANNELS-1:0]       adc_stop_req,
   input  logic [CHANNELS-1:0]       stopped,
-  input  logic [CHANNELS-1:0]       half_in_use,
+  input  logic [CHANNELS-1:0]       armed,
 
   // Bridges
-  output logic [CHANNELS-1:0]       bridge_start,
-  output logic [1:0]                bridge_operation,
-  input  logic [CHANNELS-1:0]       bridge_launch,
   input  logic [CHANNELS-1:0]       bridge_done,
-  input  logic [CHANNELS-1:0][31:0] bridge_result,
   input  logic [CHANNELS-1:0]       bridge_closing,
   input  logic [CHANNELS-1:0]       bridge_closed,
 
-  // Run bits and committed configuration
-  output logic [CHANNELS-1:0]       run,
-  output logic [CHANNELS-1:0][7:0]  cfg_level_low,
-  output logic [CHANNELS-1:0][7:0]  cfg_level_high,
-  output logic [CHANNELS-1:0]       cfg_falling,
-  output logic [CHANNELS-1:0][1:0]  cfg_source,
-  output logic [CHANNELS-1:0][1:0]  cfg_source_channel,
-  output logic [CHANNELS-1:0][15:0] cfg_decimation,
-  output logic [CHANNELS-1:0][15:0] cfg_sweeps,
-  output logic [CHANNELS-1:0]       cfg_mask_enable,
-  output logic [CHANNELS-1:0]       cfg_mask_half,
-  output logic [CHANNELS-1:0][7:0]  mask_addr,
-  output logic [CHANNELS-1:0][15:0] mask_data,
+  // Request bus to the channel register units
+  output logic [1:0]                req_channel,
+  output logic [3:0]                req_offset,
+  output logic [31:0]               req_wdata,
+  output logic [3:0]                req_strb,
+  output logic                      req_write,
+  output logic                      req_start,
+  output logic [1:0]                req_operation,
+
+  // Read return and state from the channel register units
+  input  logic [31:0]               channel_return,
+  input  logic [CHANNELS-1:0]       swap_pending,
+  input  logic [CHANNELS-1:0]       half_sync,
 
   // Trigger output selection
   output logic                      trig_out_enable,
@@ -58,12 +58,7 @@ module apb_regs
   localparam logic [5:0] TRIG_OUT_INDEX = 6'd2;
 
   // Channel register word offsets
-  localparam logic [3:0] RUN_OFFSET       = 4'd0;
-  localparam logic [3:0] TRIGGER_OFFSET   = 4'd1;
-  localparam logic [3:0] TIMEBASE_OFFSET  = 4'd2;
-  localparam logic [3:0] TILE_OFFSET      = 4'd3;
   localparam logic [3:0] COMMIT_OFFSET    = 4'd4;
-  localparam logic [3:0] MASK_ADDR_OFFSET = 4'd5;
   localparam logic [3:0] MASK_DATA_OFFSET = 4'd6;
   localparam logic [3:0] DROPS_OFFSET     = 4'd7;
   localparam logic [3:0] LOST_OFFSET      = 4'd8;
@@ -74,19 +69,11 @@ module apb_regs
   localparam logic [1:0] READ_DROPS = 2'd2;
   localparam logic [1:0] READ_LOST  = 2'd3;
 
-  localparam logic [20:0] TRIGGER_RESET  = 21'h00C040;
-  localparam logic [15:0] TIMEBASE_RESET = 16'd1;
-
-  logic [CHANNELS-1:0][20:0] trigger;
-  logic [CHANNELS-1:0][15:0] timebase;
-  logic [CHANNELS-1:0][17:0] tile;
-  logic [CHANNELS-1:0][6:0]  mask_column;
-  logic [CHANNELS-1:0]       half_changed;
-  logic [CHANNELS-1:0]       swap_pending;
   logic [CHANNELS-1:0]       stopped_sync;
   logic [CHANNELS-1:0]       adc_sync;
-  logic [CHANNELS-1:0]       half_sync;
+  logic [CHANNELS-1:0]       armed_sync;
   logic [31:0]               status;
+  logic [1:0]                bridge_operation;
 
   logic                      accepted;
   logic                      decide;
@@ -135,11 +122,11 @@ module apb_regs
 
   sync_2ff #(
     .WIDTH(CHANNELS)
-  ) u_half_sync (
+  ) u_armed_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(half_in_use),
-    .q(half_sync)
+    .d(armed),
+    .q(armed_sync)
   );
 
   // Take each transfer once, in its setup phase, or in the first cycle after
@@ -196,13 +183,21 @@ module apb_regs
   end
 
   // Refuse at once on a closing or closed bridge, or a pending swap
-  assign refused      = bridge_closing[channel] || bridge_closed[channel] || (bridge_operation == MASK_WRITE && swap_pending[channel]);
-  assign bridge_start = decide && bridge_access && !refused ? CHANNELS'(1) << channel : '0;
+  assign refused = bridge_closing[channel] || bridge_closed[channel] || (bridge_operation == MASK_WRITE && swap_pending[channel]);
+
+  // Drive the request bus to the channel register units
+  assign req_channel   = channel;
+  assign req_offset    = offset;
+  assign req_wdata     = pwdata;
+  assign req_strb      = pstrb;
+  assign req_write     = local_write && channel_page;
+  assign req_start     = decide && bridge_access && !refused;
+  assign req_operation = bridge_operation;
 
   // Gather STATUS
   always_comb begin
     for (int k = 0; k < CHANNELS; k++) begin
-      status[8*k +: 8] = {3'd0, swap_pending[k], half_sync[k], adc_sync[k], stopped_sync[k], !bridge_closed[k]};
+      status[8*k +: 8] = {2'd0, armed_sync[k] && !stopped_sync[k], swap_pending[k], half_sync[k], adc_sync[k], stopped_sync[k], !bridge_closed[k]};
     end
   end
 
@@ -217,14 +212,7 @@ module apb_regs
         default:        read_value = 32'd0;
       endcase
     end else if (channel_page) begin
-      case (offset)
-        RUN_OFFSET:       read_value = {31'd0, run[channel]};
-        TRIGGER_OFFSET:   read_value = {11'd0, trigger[channel]};
-        TIMEBASE_OFFSET:  read_value = {16'd0, timebase[channel]};
-        TILE_OFFSET:      read_value = {14'd0, tile[channel]};
-        MASK_ADDR_OFFSET: read_value = {25'd0, mask_column[channel]};
-        default:          read_value = 32'd0;
-      endcase
+      read_value = channel_return;
     end
   end
 
@@ -259,7 +247,7 @@ module apb_regs
     end else if (bridge_done[channel]) begin
       pready  <= 1'b1;
       pslverr <= 1'b0;
-      prdata  <= pwrite ? 32'd0 : bridge_result[channel];
+      prdata  <= pwrite ? 32'd0 : channel_return;
     end
   end
 
@@ -271,103 +259,6 @@ module apb_regs
     end else if (local_write && global_page && global_index == TRIG_OUT_INDEX) begin
       trig_out_enable  <= written[0];
       trig_out_channel <= written[2:1];
-    end
-  end
-
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
-    logic        selected;
-    logic        commit_launch;
-    logic        mask_launch;
-    logic        commit_accepted;
-    logic        mask_accepted;
-    logic [31:0] mask_written;
-
-    assign selected        = local_write && channel_page && channel == k;
-    assign commit_launch   = bridge_launch[k] && bridge_operation == COMMIT;
-    assign mask_launch     = bridge_launch[k] && bridge_operation == MASK_WRITE;
-    assign commit_accepted = bridge_done[k] && bridge_operation == COMMIT;
-    assign mask_accepted   = bridge_done[k] && bridge_operation == MASK_WRITE;
-    assign mask_written    = merge_bytes({16'd0, mask_data[k]}, pwdata, pstrb);
-
-    // Write the run bit and the staged registers
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        run[k]      <= 1'b0;
-        trigger[k]  <= TRIGGER_RESET;
-        timebase[k] <= TIMEBASE_RESET;
-        tile[k]     <= 18'd0;
-      end else if (selected) begin
-        if (offset == RUN_OFFSET) begin
-          run[k] <= written[0];
-        end
-        if (offset == TRIGGER_OFFSET) begin
-          trigger[k] <= written[20:0];
-        end
-        if (offset == TIMEBASE_OFFSET) begin
-          timebase[k] <= written[15:0];
-        end
-        if (offset == TILE_OFFSET) begin
-          tile[k] <= written[17:0];
-        end
-      end
-    end
-
-    // Step the mask column
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mask_column[k] <= 7'd0;
-      end else if (selected && offset == MASK_ADDR_OFFSET) begin
-        mask_column[k] <= written[6:0];
-      end else if (mask_accepted) begin
-        mask_column[k] <= mask_column[k] + 7'd1;
-      end
-    end
-
-    // Commit when the request is raised, so that a refused commit changes nothing
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        cfg_level_low[k]      <= TRIGGER_RESET[7:0];
-        cfg_level_high[k]     <= TRIGGER_RESET[15:8];
-        cfg_falling[k]        <= 1'b0;
-        cfg_source[k]         <= 2'd0;
-        cfg_source_channel[k] <= 2'd0;
-        cfg_decimation[k]     <= TIMEBASE_RESET;
-        cfg_sweeps[k]         <= 16'd0;
-        cfg_mask_enable[k]    <= 1'b0;
-        cfg_mask_half[k]      <= 1'b0;
-        half_changed[k]       <= 1'b0;
-      end else if (commit_launch) begin
-        cfg_level_low[k]      <= trigger[k][7:0];
-        cfg_level_high[k]     <= trigger[k][15:8];
-        cfg_falling[k]        <= trigger[k][16];
-        cfg_source[k]         <= trigger[k][18:17];
-        cfg_source_channel[k] <= trigger[k][20:19];
-        cfg_decimation[k]     <= timebase[k];
-        cfg_sweeps[k]         <= tile[k][15:0];
-        cfg_mask_enable[k]    <= tile[k][16];
-        cfg_mask_half[k]      <= tile[k][17];
-        half_changed[k]       <= tile[k][17] != cfg_mask_half[k];
-      end
-    end
-
-    // Hold the mask word for the bridge
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mask_addr[k] <= 8'd0;
-        mask_data[k] <= 16'd0;
-      end else if (mask_launch) begin
-        mask_addr[k] <= {!cfg_mask_half[k], mask_column[k]};
-        mask_data[k] <= mask_written[15:0];
-      end
-    end
-
-    // Keep the swap pending until the channel reports the committed half
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        swap_pending[k] <= 1'b0;
-      end else begin
-        swap_pending[k] <= (swap_pending[k] || (commit_accepted && half_changed[k])) && half_sync[k] != cfg_mask_half[k];
-      end
     end
   end
 

@@ -1,4 +1,4 @@
-// STATUS bit 5 (armed) of release 1.1 at the register file alone
+// STATUS bit 5 (armed) at the register file alone
 // Drives each channel's armed and stopped inputs through all four pairs, with
 // the other status inputs varied, and reads STATUS over APB once the
 // synchronizers have settled. Bit 5 of byte K must read armed K AND NOT
@@ -28,11 +28,7 @@ module status_armed_tb;
   logic [CHANNELS-1:0]       adc_stop_req = '0;
   logic [CHANNELS-1:0]       stopped = '1;
   logic [CHANNELS-1:0]       armed = '0;
-  logic [CHANNELS-1:0]       half_in_use = '0;
-  logic [CHANNELS-1:0]       bridge_start;
-  logic [1:0]                bridge_operation;
-  logic [CHANNELS-1:0][31:0] bridge_result = '0;
-  logic [CHANNELS-1:0]       run;
+  logic [CHANNELS-1:0]       half_sync = '0;
 
   int errors = 0;
   int reads = 0;
@@ -54,26 +50,19 @@ module status_armed_tb;
     .adc_stop_req(adc_stop_req),
     .stopped(stopped),
     .armed(armed),
-    .half_in_use(half_in_use),
-    .bridge_start(bridge_start),
-    .bridge_operation(bridge_operation),
-    .bridge_launch('0),
     .bridge_done('0),
-    .bridge_result(bridge_result),
     .bridge_closing('0),
     .bridge_closed('0),
-    .run(run),
-    .cfg_level_low(),
-    .cfg_level_high(),
-    .cfg_falling(),
-    .cfg_source(),
-    .cfg_source_channel(),
-    .cfg_decimation(),
-    .cfg_sweeps(),
-    .cfg_mask_enable(),
-    .cfg_mask_half(),
-    .mask_addr(),
-    .mask_data(),
+    .req_channel(),
+    .req_offset(),
+    .req_wdata(),
+    .req_strb(),
+    .req_write(),
+    .req_start(),
+    .req_operation(),
+    .channel_return('0),
+    .swap_pending('0),
+    .half_sync(half_sync),
     .trig_out_enable(),
     .trig_out_channel()
   );
@@ -106,7 +95,7 @@ module status_armed_tb;
     logic [7:0] want;
     got       = value[8*k +: 8];
     want_mask = 8'b1110_1110;
-    want      = {2'b00, armed[k] && !stopped[k], 1'b0, half_in_use[k], adc_stop_req[k], stopped[k], 1'b0};
+    want      = {2'b00, armed[k] && !stopped[k], 1'b0, half_sync[k], adc_stop_req[k], stopped[k], 1'b0};
     if ((got & want_mask) !== (want & want_mask)) begin
       $display("ERROR: %s: STATUS byte %0d reads %08b, expected %08b in bits 7:5 and 3:1 (armed %b, stopped %b)",
                when, k, got, want, armed[k], stopped[k]);
@@ -130,7 +119,7 @@ module status_armed_tb;
         armed[k]        = pass[(2*k) % 6] ^ pass[5];
         stopped[k]      = pass[(2*k + 1) % 6];
         adc_stop_req[k] = pass[(k + 2) % 6];
-        half_in_use[k]  = pass[(k + 3) % 6] ^ pass[0];
+        half_sync[k]  = pass[(k + 3) % 6] ^ pass[0];
       end
       repeat (3) @(posedge clk);
       read_status(value);
