@@ -78,7 +78,6 @@ module channel_regs
   logic        selected;
   logic [31:0] read_value;
   logic [31:0] written;
-  logic [31:0] mask_written;
   logic        commit_launch;
   logic        mask_launch;
   logic        commit_accepted;
@@ -126,7 +125,6 @@ module channel_regs
   assign return_out = return_in | (addressed ? read_value : 32'd0);
 
   assign written         = merge_bytes(read_value, req_wdata, req_strb);
-  assign mask_written    = merge_bytes({16'd0, mask_data}, req_wdata, req_strb);
   assign commit_launch   = bridge_launch && req_operation == COMMIT;
   assign mask_launch     = bridge_launch && req_operation == MASK_WRITE;
   assign commit_accepted = bridge_done && req_operation == COMMIT;
@@ -194,13 +192,14 @@ module channel_regs
   end
 
   // Hold the mask word for the bridge
+  // MASK_DATA takes bits 15:0 as they are on the bus, whatever the strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_addr <= 8'd0;
       mask_data <= 16'd0;
     end else if (mask_launch) begin
       mask_addr <= {!cfg_mask_half, mask_column};
-      mask_data <= mask_written[15:0];
+      mask_data <= req_wdata[15:0];
     end
   end
 
