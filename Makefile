@@ -44,6 +44,7 @@ $(BUILD)/acq_channel/synth.v: $(CHANNEL_RTL)
 $(BUILD)/acq_top/synth.v: RTL_FILES = $(TOP_RTL)
 $(BUILD)/acq_top/synth.v: $(TOP_RTL)
 $(BUILD)/acq_top/floorplan.odb: $(CHANNEL_VIEWS)
+$(BUILD)/acq_top/place.odb: $(wildcard flow/acq_top/spares.tcl flow/acq_top/groups.tcl)
 $(BUILD)/acq_top/place.odb: IMAGE_LEFS = $(CURDIR)/$(BUILD)/acq_channel/views/acq_channel.lef
 
 $(BUILD)/%/synth.v: flow/lib/synth.tcl flow/lib/kit.tcl flow/%/setup.tcl

@@ -28,6 +28,8 @@ $(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/lib/route.tcl flow/lib/corners.tcl f
 	@echo "global route: $*"
 	BLOCK=$* OUT_DIR=$(CURDIR)/$(@D) STEP=global $(OPENROAD) -log $(@D)/logs/grt.log flow/lib/route.tcl
 
+$(BUILD)/acq_top/grt.odb: flow/acq_top/trunk_rule.tcl
+
 # Detailed route on a fixed thread count
 $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/lib/route.tcl
 	@echo "detailed route: $*"

@@ -23,7 +23,7 @@ if {![info exists ::env(OUT_DIR)]} {
   set ::env(OUT_DIR) [file dirname [file normalize $::env(ODB)]]
 }
 source $::env(SETUP)
-foreach name {max_signal_layer grid_top_layer partition_master} {
+foreach name {max_signal_layer grid_top_layer partition_master band_min_height} {
   if {![info exists $name]} {
     puts "FAIL  setting $name is missing from $::env(SETUP)"
     exit 1
@@ -130,6 +130,55 @@ for {set index 1} {$index < 4} {incr index} {
 lassign [cells_in $core_x0 [lindex $partitions 0 2] $west_x0 [lindex $partitions 0 4]] logic buffers
 result [expr {![llength $logic]}] "margin west of u_ch0 plain ([llength $logic] logic cells [lrange $logic 0 2], $buffers buffers)"
 puts "check_top_floorplan: channel widths $widths um"
+
+# Check the north band's height
+# The core height is rounded up to whole rows, so the band may come out up to one row over its setting
+set band_y [expr {max([lindex $partitions 0 4], [lindex $partitions 1 4], [lindex $partitions 2 4], [lindex $partitions 3 4])}]
+set band_height [expr {$core_y1 - $band_y}]
+set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+set die_area_max 8700000.0
+result [expr {$band_height >= $band_min_height - $tolerance && $band_height < $band_min_height + 3.78 + $tolerance}] \
+  [format "north band %.2f um high (setting %.1f)" $band_height $band_min_height]
+result [expr {$die_area <= $die_area_max}] [format "die area %.0f um2 (at most %.0f)" $die_area $die_area_max]
+
+# Keep each group of the band over its stretch
+# A group passes with 90% of its named cells inside, since repair and hold buffers keep the names of the
+# cells they were cut from and may sit just outside
+set middle [expr {($core_x0 + $core_x1) / 2.0}]
+set stretches [list \
+  west $core_x0 [expr {[lindex $partitions 0 0] + 300.0}] {u_registers. u_trigger. u_apb_reset.} \
+  centre [expr {$middle - 300.0}] [expr {$middle + 300.0}] {u_arbiter. u_disp_reset.}]
+foreach partition $partitions {
+  lassign $partition x0 name - x1
+  set channel [string index $name end]
+  lappend stretches channel$channel $x0 $x1 [list "g_channel\[$channel\]." "armed\[$channel\]" "u_trigger.g_link\[$channel\]."]
+}
+set group_counts [dict create]
+foreach inst [$block_db getInsts] {
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  # The last match wins, so the trigger router's links count with their channels
+  set found ""
+  foreach {group x0 x1 prefixes} $stretches {
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix $name]} {
+        set found [list $group $x0 $x1]
+      }
+    }
+  }
+  if {$found eq ""} continue
+  lassign $found group x0 x1
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set inside [expr {$x >= $x0 - $tolerance && $x <= $x1 + $tolerance && [um [$box yMin]] >= $band_y - $tolerance}]
+  dict incr group_counts $group,total
+  dict incr group_counts $group,inside $inside
+}
+foreach {group x0 x1 prefixes} $stretches {
+  set total [expr {[dict exists $group_counts $group,total] ? [dict get $group_counts $group,total] : 0}]
+  set inside [expr {[dict exists $group_counts $group,inside] ? [dict get $group_counts $group,inside] : 0}]
+  result [expr {$total > 0 && $inside >= 0.9 * $total}] \
+    [format "group %s: %d of %d cells in the band from x %.0f to %.0f um" $group $inside $total $x0 $x1]
+}
 
 # Check the pin sides
 set sides [dict create \

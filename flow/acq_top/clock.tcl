@@ -4,6 +4,7 @@
 # Each ch_clk port drives two branches from the south strip, one to the partition's pin and one up a trunk in
 # the channel west of the partition to the north band, so all four channel trees are built alike
 set channel_root_buffer sg13g2_buf_16
+source $::env(FLOW_DIR)/acq_top/trunk_rule.tcl
 
 # Tree
 # Liberty allows a fanout of 8 on every net, clock nets included, so leaves are clustered by 8 at most
@@ -16,8 +17,7 @@ set display_insertion_limit 2.7
 
 # Channel clock roots, trunks and alignment
 # Each partition reaches its registers 1.9 to 2.4 ns after its clock pin at the slow corner, and the top's own
-# registers of the same channel sit in the north band, up to 1.8 mm apart: a channel's FIFO lies near the
-# stream arbiter at the centre, its bridge near its partition's pins. A tree built from the south strip put
+# registers of the same channel sit in the north band above it, up to 1.3 mm apart. A tree built from the south strip put
 # its buffers over the partitions, where legalization moved them far off, and one tree over 1.8 mm of band
 # still spread its arrivals by 0.6 ns on a single long leaf net. So, ahead of the tree, each ch_clk port
 # drives branches from the south strip: a root buffer below the partition's clock pin that drives that pin
@@ -29,9 +29,12 @@ set display_insertion_limit 2.7
 # buffers go in front of each branch that is early, until the middle of every group's arrivals and the
 # partition pin's arrival plus the middle of the partition's own register arrivals from its slow view meet.
 set channel_delay_buffer sg13g2_buf_4
-set channel_delay_limit 40
+set channel_delay_limit 60
 set channel_trunk_step 400.0
-set channel_group_span 500.0
+# Each channel's band logic sits over its own partition, so one group of up to a partition's width takes
+# all of a channel's top registers. Split at 500 um, the groups fell into slivers of one to six registers
+# whose branches did not align in 40 rounds.
+set channel_group_span 1300.0
 
 proc channel_buffer {block_db name master_name input_net x y} {
   set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master_name] $name]
@@ -539,4 +542,7 @@ proc before_global_route {} {
   global_connect
   detailed_placement
   check_placement
+
+  # Give the trunks their wiring rule, once the port nets are final
+  apply_trunk_rule
 }

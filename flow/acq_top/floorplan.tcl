@@ -45,6 +45,9 @@ for {set channel 0} {$channel < 4} {incr channel} {
   $blockage setSoft
 }
 
+# Steer each group of the band to its own stretch
+source $::env(FLOW_DIR)/acq_top/groups.tcl
+
 # Put each channel's south pins under its partition's own pins
 set master [$block_db findInst [lindex $partitions 0]]
 set master [$master getMaster]

@@ -10,16 +10,18 @@ set blackboxes {acq_channel}
 # Floorplan
 # The partitions sit in a row 20 um above the south edge, with 30 um west of partition 0 and 30 um between
 # neighbours, so the core is 30 + 4 x (partition width + 30) - 30 um wide, rounded up to ten sites. The north
-# band's height is set by its horizontal wiring rather than by its cells. The configuration buses run from
-# the register file at the west end to every channel, the FIFO words to the arbiter at the centre, and the
-# status words back, which asks for several hundred horizontal tracks across the middle of the band. Metal3
-# and Metal5 give about 3 tracks per um there after the grid and the derating, and a 165 um band overflowed
-# over the partitions, where only TopMetal2 is open, so the band is at least 360 um high.
+# band's height is set by its horizontal wiring rather than by its cells. Each channel's registers, bridge,
+# control and tile FIFO sit over their own partition, and what still crosses the band is the request bus and
+# read return between the APB registers at the west end and the channels, the FIFO words to the arbiter at
+# the centre and the trigger links: about 570 nets cross the busiest cut of the placed band. Metal3 and
+# Metal5 give about 3 tracks per um there after the grid and the derating, and over the partitions only
+# TopMetal2 is open. A 185 um setting (187.9 um once the core is rounded to rows) routes globally without
+# overflow and keeps the die under 8,700,000 um2.
 set partition_master acq_channel
 set partition_gap 30.0
 set partition_row_y 20.0
 set band_utilization 40.0
-set band_min_height 170.0
+set band_min_height 185.0
 # BAND_HEIGHT overrides the band's height for trial runs only; leave it unset in a release build
 if {[info exists ::env(BAND_HEIGHT)] && $::env(BAND_HEIGHT) ne ""} {
   set band_min_height $::env(BAND_HEIGHT)
@@ -47,7 +49,10 @@ set grid_top_layer TopMetal2
 set strap_pitch 75.6
 
 # Placement
+# Routability-driven global placement spreads the band's hot spots. Without it, global routing of the
+# 185 um band left one overflow on Metal5 after 50 rounds (run r26).
 set place_density 0.55
+set global_place_options {-routability_driven}
 
 # Layer capacitance for estimates, in pF per um at the nominal corner
 # The platform's Metal5 value (0.086 fF/um) came from small blocks. Extraction of this top's first routing
@@ -63,4 +68,16 @@ set layer_capacitance {Metal5 2.07e-4 TopMetal2 1.04e-4}
 # extraction did, which put the band's registers 0.4 to 0.6 ns before the partition's once routed.
 set layer_resistance {Metal2 6.52e-4 Metal3 6.54e-4 Metal5 7.41e-4 TopMetal2 1.90e-4}
 set min_route_layer Metal2
+
+# Wire resistance and capacitance of the estimates before global routing, in kohm and pF per um
+# The platform's single signal value (2.07 ohm/um) is three times what the band's long nets extracted to on
+# Metal5 (run r09), and on it placement saw the APB read loop across the band 0.3 to 0.5 ns short and
+# buffered every long net for it. The band's long nets take Metal5's extracted values instead.
+set signal_wire_rc {7.41e-4 2.07e-4}
+
+# Global routing
+# The flow holds back half of Metal3 for the dense partition. The band is a quarter full, so its Metal3
+# keeps 65% of its tracks: with half, routing round the clock alignment overflowed into the south strip
+# (run r26).
+set global_route_adjustments {Metal2 0.65 Metal3 0.35}
 set max_signal_layer TopMetal2

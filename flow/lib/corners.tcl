@@ -38,6 +38,10 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
       set_layer_rc -layer $layer -capacitance [expr {$capacitance * $scale}] -corner $corner
     }
   }
+  if {[info exists signal_wire_rc]} {
+    set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] \
+      -capacitance [expr {[lindex $signal_wire_rc 1] * $scale}] -corner $corner
+  }
 }
 
 # Report a stage at both corners

@@ -36,16 +36,30 @@ if {[info exists layer_capacitance]} {
     set_layer_rc -layer $layer -capacitance $capacitance
   }
 }
+if {[info exists signal_wire_rc]} {
+  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+}
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_route_layer-$max_signal_layer
 set_dont_use $dont_use
 
 # Place globally, driven by timing
 set start [clock seconds]
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set place_options [expr {[info exists global_place_options] ? $global_place_options : {}}]
+global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Release the block's placement regions
+if {[file exists $::env(FLOW_DIR)/$block/groups.tcl]} {
+  source $::env(FLOW_DIR)/$block/groups.tcl
+}
 
 # Stitch the scan chains by location
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+
+# Add the block's spare cells, after the chains so that none joins one
+if {[file exists $::env(FLOW_DIR)/$block/spares.tcl]} {
+  source $::env(FLOW_DIR)/$block/spares.tcl
+}
 
 # Give each tie load its own tie cell
 repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]

@@ -19,6 +19,9 @@ foreach lib $extra_libs {
 }
 read_constraints [list $::env(CONSTRAINTS_DIR)/$block.$mode.sdc]
 source $platform_dir/setRC.tcl
+if {[info exists signal_wire_rc]} {
+  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+}
 set_routing_layers -signal $min_route_layer-$max_signal_layer
 
 # Check that every endpoint is constrained

@@ -41,7 +41,7 @@ if {$step eq "global"} {
     }
     if {[$layer getName] eq $max_signal_layer} break
   }
-  set adjustments {Metal2 0.65 Metal3 0.5}
+  set adjustments [expr {[info exists global_route_adjustments] ? $global_route_adjustments : {Metal2 0.65 Metal3 0.5}}]
   foreach layer $layers {
     set adjustment 0.15
     if {[dict exists $adjustments $layer]} {
