@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The review of the plan for release 1.2, which cuts the north band to about half its height, found the faults in rows A. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,28 @@ The plan was reviewed against the requirements before design work began (rows DR
      - minor
      - :doc:`interface` gives the lag (one ``ch_clkK`` cycle and two to three ``apb_clk`` cycles), the states in which bit 5 is 0 and the independent synchronization of each bit. :doc:`plan` corrected.
      - Bench armed model (its margins are wider than the stated lag)
+   * - A-1
+     - With the channel registers moved up to 4.7 mm east of the APB pins, registering the request bus would add a wait state to every channel register access. The testbench fails a plain register access that takes a wait state (and a refused bridge access answered after one), so the ``resets`` run would fail on its first ``RUN`` read-back.
+     - serious
+     - The request bus and the read return are not registered, and the request is decoded once in ``apb_regs``. The loop from ``apb_paddr`` through channel 3's unit and back to the ``prdata`` flops is a budget of 20 - 9 - 0.6 = 10.4 ns at the slow corner, checked at placement and at global routing by ``scripts/apb_loop.tcl`` and at sign-off by the timing check.
+     - Every bench run on the RTL and on the netlists (``signoff`` bench and gatesim); ``scripts/apb_loop.tcl`` in run r26; ``signoff`` timing
+   * - A-2
+     - With ``STATUS`` bit 5 in the RTL and the bench that tests it locked, the 1.1 ECO stages would apply their patches a second time, and the register-file test of bit 5 would no longer compile against the split ``apb_regs``.
+     - serious
+     - The ECO stages (patches, flow stage, configuration and CI stages) leave ``make ci`` and ``make signoff``; release 1.1 builds from its own commit. ``tests/status_armed.sh`` drives the new ``apb_regs`` on ``rtl/``.
+     - CI; ``tests/status_armed.sh`` and ``make test-status-armed-fault`` (64 errors on the copy without the running term)
+   * - A-3
+     - The top's RTL changes, so its mutant draws are new samples against a bench that can't be edited. At the bench's kill rate on the top, a draw under 26 of 30 comes about one time in three.
+     - serious
+     - The default draw and seeds 2 and 3 run on the new RTL before layout. Survivors that a port can show get bench cases as a patch against the locked bench (``tests/bench/register_cases.patch``), to be folded into the bench, and the others are worked through.
+     - Draws of run r26 and their record
+   * - A-4
+     - A register unit flop on ``ch_clkK`` with the APB reset would have its removal against ``ch_clkK`` never timed, and one with channel K's reset would lose the committed values at a restart.
+     - minor
+     - The register units are wholly on ``apb_clk`` with the APB reset, as the single register file was, and have no ``ch_clk`` flop.
+     - ``restart`` and ``resets`` runs; ``tests/reset_release.sh``
+   * - A-5
+     - Spare flops written in the RTL or made before scan stitching become scan flops that the stitcher leaves off every chain, and in the RTL they add mutants that no bench can kill.
+     - minor
+     - The placement stage makes the spares after global placement and stitching as plain cells (``flow/acq_top/spares.tcl``). Gates are dont_touch and flops are not.
+     - ``tests/scan_shift.sh``; ``signoff`` equiv, structure and size

@@ -26,7 +26,7 @@ The block has two levels. The channel partition is hardened once and placed four
    * - top
      - ``acq_top``
      - 1
-     - Per channel a ``channel_control``, ``reset_sync``, ``channel_bridge`` and ``tile_fifo``. Once: ``stream_arbiter``, ``apb_regs``, ``trigger_router``. No memories.
+     - Per channel a ``channel_control``, ``reset_sync``, ``channel_bridge``, ``channel_regs`` and ``tile_fifo``. Once: ``stream_arbiter``, ``apb_regs``, ``trigger_router``. No memories.
      - 15,000 cells
 
 That is 30,000 unique cells and 75,000 placed. The lane count ``LANES`` is 8, which gives 8 x 117.5 MHz = 940 MS/s per channel. The architecture accepts 6 to 10 lanes, and the value is fixed at the first synthesis as the one that comes nearest 15,000 cells per partition. The run records give that count. Clock gates, synchronizers, reset synchronizers and SRAMs are instantiated only through the wrappers ``clock_gate``, ``sync_2ff``, ``sync_3ff``, ``reset_sync``, ``sram_2p_512x32`` and ``sram_2p_256x16``.
@@ -36,7 +36,9 @@ Data flow
 
 Samples of channel K enter partition K on its south edge and are registered at the pins. The lanes quantize each sample to a row, compare it with the trigger levels and the column's mask limits, and reduce the cycle to a minimum and a maximum. The lane merge turns the row hits of a cycle into counted word updates, at most one direct update per bank, and each bank runs its own read-modify-write. Min/max beats and, once a tile is complete, the tile's beats pass through the partition's staging queue to its readout port. The top's tile FIFO carries them from ``ch_clkK`` into ``disp_clk``, and the stream arbiter interleaves the four channels onto the stream one beat at a time.
 
-Configuration lives in ``apb_regs`` in the apb domain and reaches each channel through its bridge, so it survives a channel restart.
+Configuration lives in the apb domain and reaches each channel through its bridge, so it survives a channel restart. ``apb_regs`` holds the APB slave, the global registers (``ID``, ``STATUS``, ``TRIG_OUT``) and the address decode. Each channel's own registers (staged, committed, ``RUN`` and ``MASK_ADDR``) are in a ``channel_regs`` unit, which is placed with that channel's bridge above its partition.
+
+``apb_regs`` decodes each access once and drives one request bus to the four units: channel select, word offset, ``pwdata``, ``pstrb``, the write strobe, the bridge start and the bridge operation (46 bits). Each unit adds its read value, or its bridge's snapshot, to a 32-bit read return that passes through the units from channel 3 to channel 0 and back to ``apb_regs``. Neither the request nor the return is registered, so a channel register still answers in the cycle after the setup phase, with no wait state. The loop from ``apb_paddr`` through channel 3's unit and back to the ``prdata`` flops has 20 - 9 - 0.6 = 10.4 ns at the slow corner, less the flop's setup time. ``scripts/apb_loop.tcl`` reports its slack on any stage of the top.
 
 Clocks and resets
 -----------------
@@ -241,11 +243,9 @@ Each channel's trigger links (external and from another channel) are open only w
 Armed status
 ~~~~~~~~~~~~
 
-From release 1.1, ``STATUS`` shows for each channel whether its trigger is armed and waiting for an event. The partition already brings that state out on its pin ``stat_armed``, a decode of the trigger state that can glitch, and release 1.0 leaves the pin unconnected. The top registers the pin on a flop clocked by ``ch_clkK`` in the band beside the pin and reset with channel K, which removes the glitches. A ``sync_2ff`` beside the other ``STATUS`` synchronizers carries the registered state into ``apb_clk``, and bit 5 of byte K is its output AND the synchronized running state. Bit 5 therefore reads 0 whenever bit 1 (stopped) reads 1, however the two synchronizers settle. In practice the trigger leaves its armed state in the cycle after the stop request reaches the partition, at the start of the drain, so the registered state falls well before the stopped state rises, and the AND changes nothing that the ports can see.
+From release 1.1, ``STATUS`` shows for each channel whether its trigger is armed and waiting for an event. The partition brings that state out on its pin ``stat_armed``, a decode of the trigger state that can glitch. The top registers the pin on a flop clocked by ``ch_clkK`` in the band beside the pin and reset with channel K, which removes the glitches. A ``sync_2ff`` beside the other ``STATUS`` synchronizers carries the registered state into ``apb_clk``, and bit 5 of byte K is its output AND the synchronized running state. Bit 5 therefore reads 0 whenever bit 1 (stopped) reads 1, however the two synchronizers settle. In practice the trigger leaves its armed state in the cycle after the stop request reaches the partition, at the start of the drain, so the registered state falls well before the stopped state rises, and the AND changes nothing that the ports can see.
 
-The crossing from ``ch_clkK`` to ``apb_clk`` is bounded like every other crossing between those clocks, by one ``ch_clk`` period of maximum delay and no hold check. The logic is twelve flops and a few gates, none of them on a scan chain.
-
-Release 1.1 adds this logic by an ECO on the routed 1.0 top, so the partition and its views stay as released. The next state of ``prdata`` bits 5, 13, 21 and 29 becomes its 1.0 function OR the ``STATUS`` read term AND armed K, where the read term is a transfer decided in its setup phase (``psel`` high, not yet accepted, ``pwrite`` low) at the ``STATUS`` address.
+The crossing from ``ch_clkK`` to ``apb_clk`` is bounded like every other crossing between those clocks, by one ``ch_clk`` period of maximum delay and no hold check. Release 1.1 added this logic by an ECO on the routed 1.0 top. From release 1.2 it is part of the top's RTL, and its twelve flops are ordinary scan flops.
 
 Tile FIFO resets
 ~~~~~~~~~~~~~~~~
@@ -336,7 +336,35 @@ The four partitions sit side by side, all R0, in a row 20 um above the south edg
 
    4 x partition width + 4 x 30 um,
 
-which was 4 x 1,440 + 120 = 5,880 um for the first cut. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic: each channel's controller, reset synchronizer, bridge and tile FIFO above its own partition, the APB slave, register file and trigger router at the west end, and the stream arbiter at the north centre. The band's height follows from its horizontal wiring rather than from its cells. The configuration buses run from the register file at the west end to every channel (79 bits each), the FIFO words to the arbiter at the centre (67 bits each) and the status words back, so several hundred horizontal tracks are needed across the middle of the band. Metal3 and Metal5 give about 3 tracks per um there after the grid and the router's derating, and only TopMetal2 passes over the partitions. A band of 150 or 165 um overflowed in global routing, and one of 360 um routed with no overflow (run r06), which gives a core of 5,131.2 x 1,859.8 um. The top routes signals up to TopMetal2.
+which was 4 x 1,440 + 120 = 5,880 um for the first cut. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic. Each channel's group (controller, reset synchronizer, bridge, register unit, tile FIFO, armed flop and trigger link) sits above its own partition, the APB slave and the trigger router at the west end, and the stream arbiter at the north centre under the ``axis_*`` pins. The flow finds each group's cells by name and then by their nets, and gives each group a region over its stretch of the band for global placement. The top routes signals up to TopMetal2.
+
+The band's height follows from its horizontal wiring rather than from its cells. At the arbiter, the bits that run along the band between groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+   * - Request bus to the register units
+     - 46
+   * - Read return
+     - 32
+   * - Status and control of the two channels on the far side (done, closing, closed, swap pending, half in use, stopped, armed)
+     - 14
+   * - Trigger router to those channels (trigger source fields and link handshakes)
+     - 16
+   * - ADC stop handshakes of those channels
+     - 4
+   * - Resets, test controls and scan
+     - 6
+   * - FIFO words of two channels from each side, with valid, pop and writer reset
+     - 140
+   * - Total
+     - 258
+
+Release 1.1 had about 480 such bits east of its register file, because every channel's configuration (79 bits) and bridge result (32 bits) ran from the west end. Inside each channel's stretch the group's own wires to the 211 north pins of its partition run along the band too, so about 540 to 570 placed nets cross the busiest cuts (x = 1,000, 2,400, 3,100 and 3,300 um, run r26). Metal3 and Metal5 give about 3 tracks per um after the power grid and the router's derating, and only TopMetal2 passes over the partitions, so those nets need a band of about 190 um. The cells need far less: 213,615 um2 of top cells at 55% over the core's 5,131 um is 76 um. Global routing of the placed band overflowed at 150 and 170 um and routed at 185 um (run r26), which is rounded up to 187.9 um of rows. The core is 5,131.2 x 1,685.9 um and the die 5,136.0 x 1,693.4 um, 8,697,508 um2, against 9,590,556 um2 with the 1.1 band of 361.8 um. The band's Metal3 keeps 65% of its tracks for global routing, against 50% in the partition, because the band is about a quarter full and its pins are sparse.
+
+Spare cells for metal-only changes are placed in five groups of 20, one over each channel's logic and one at the APB slave: four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``, two each of ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, and two ``sg13g2_dfrbp_1`` flops. The placement stage makes them after global placement and scan stitching, so they are never in the RTL or on a chain. Every input has its own tie cell, the flops hang on their group's clock with their reset tied inactive, and the outputs are open. The gates and ties are dont_touch, the flops are not, since the clock tree builder stops on a dont_touch register.
 
 .. list-table::
    :header-rows: 1
