@@ -6,7 +6,7 @@ Celestar-ACQ is delivered as one hard block, ``acq_top``, which contains four pl
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, patches the routed top with the ECO of release 1.1, signs off the partition, the 1.0 top and the patched top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the patched top, and the partition's are release 1.0's, which the ECO leaves unchanged. Release 1.0.1 handed off the unpatched top, which ``make acq_top-views`` still builds. No view is kept in the repository.
+``make signoff`` builds both levels from a clean checkout, signs off the partition and the top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the 1.2 top, and the partition's are release 1.0's. Release 1.1, the 1.0 top with its ECO, builds from its own commit. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +193,12 @@ The block has 10 scan chains, each in one clock domain.
      - The two chains of partition K, extended with channel K's flops in the top
    * - 8
      - ``apb_clk``
-     - APB slave, register file, trigger router, apb side of the bridges
+     - APB slave, the four channel register units, trigger router, apb side of the bridges
    * - 9
      - ``disp_clk``
      - Stream arbiter and the read side of every tile FIFO
 
-Chains ``0`` to ``7`` hold 1,547 flops each, chain 8 holds 728 and chain 9 holds 157 (run r15, ``tests/scan_shift.sh``). The ECO of release 1.1 adds twelve flops (the capture of each channel's armed state and its two-flop synchronizer into ``apb_clk``), which stay off the chains, so the chain lengths do not change (run r22). They are the plain flops ``armed[K]``, ``u_registers.u_armed_sync.stage1[K]`` and ``u_registers.armed_sync[K]`` (K = 0 to 3). Your ATPG must model them as non-scan cells, which load in capture and are reset from ``apb_rst_n`` in test mode. A capture that reads ``STATUS`` (a transfer to 0x004 with ``psel`` high and ``pwrite`` low) loads ``prdata`` bits 5, 13, 21 and 29 from them. The ECO's cells are not tested by the scan chains. Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+Chains ``0`` to ``7`` hold CHAINS_CH flops each, chain 8 holds CHAINS_APB and chain 9 holds CHAINS_DISP (run r27, ``tests/scan_shift.sh``). The twelve flops of ``STATUS`` bit 5 (``armed[K]`` and its synchronizer into ``apb_clk``), which release 1.1 added by ECO off the chains, are ordinary scan flops from release 1.2: ``armed[K]`` is on chain ``2K`` or ``2K+1`` with channel K's flops, and its synchronizer is on chain 8. The spare cells are on no chain (:doc:`plan`, Floorplan). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
 
 Power
 -----

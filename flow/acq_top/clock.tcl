@@ -67,6 +67,13 @@ proc split_sinks {sinks} {
 
 proc before_tree {} {
   set block_db [ord::get_db_block]
+
+  # Repair the nets that the port buffers took over the fanout limit
+  # A flop that drives an output port and eight cells has nine loads once the port has its buffer
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+
   set core [$block_db getCoreArea]
   set strip_y [expr {[ord::dbu_to_microns [$core yMin]] + 4.0}]
   set tree_nets {}

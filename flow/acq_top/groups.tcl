@@ -68,8 +68,16 @@ set named [dict size $group_of]
 
 # Pull in the gates around each group's registers
 # Synthesis keeps hierarchical names on the flops only. A gate first joins a group when every grouped cell
-# on its nets belongs to that group, and then, for the gates shared between groups, the group most of its
-# grouped neighbours belong to. Nets of more than 16 pins are skipped, since resets and enables span groups.
+# on its nets of up to 16 pins belongs to that group, and then, for the gates shared between groups, the group
+# with the most votes. A partition votes for its own channel. In the second rule nets of more than 16 pins
+# vote too, with a sixteenth of a vote shared among their pins, so that a reset bypass that drives channel K's
+# flops and partition K's reset pin joins channel K, and not the west end where its test and reset pins lie.
+set partition_group [dict create]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_ch(\d)$} [$inst getName] -> channel]} {
+    dict set partition_group $inst channel$channel
+  }
+}
 foreach rule {single majority} {
   for {set pass 0} {$pass < 6} {incr pass} {
     set added {}
@@ -80,16 +88,24 @@ foreach rule {single majority} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set pins [$net getITerms]
-        if {[llength $pins] > 16} continue
+        set count [llength $pins]
+        if {$count > 16 && $rule eq "single"} continue
+        set weight [expr {$count > 16 ? 16.0 / $count : 1.0}]
         foreach pin $pins {
           set other [$pin getInst]
-          if {$other ne $inst && [dict exists $group_of $other]} {
-            dict incr votes [dict get $group_of $other]
+          if {$other eq $inst} continue
+          if {[dict exists $group_of $other]} {
+            set group [dict get $group_of $other]
+          } elseif {[dict exists $partition_group $other]} {
+            set group [dict get $partition_group $other]
+          } else {
+            continue
           }
+          dict set votes $group [expr {([dict exists $votes $group] ? [dict get $votes $group] : 0.0) + $weight}]
         }
       }
       if {[dict size $votes] == 0 || ($rule eq "single" && [dict size $votes] > 1)} continue
-      lappend added $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      lappend added $inst [lindex [lsort -stride 2 -index 1 -real -decreasing $votes] 0]
     }
     if {![llength $added]} break
     dict for {inst group} $added {

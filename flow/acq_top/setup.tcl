@@ -80,4 +80,10 @@ set signal_wire_rc {7.41e-4 2.07e-4}
 # keeps 65% of its tracks: with half, routing round the clock alignment overflowed into the south strip
 # (run r26).
 set global_route_adjustments {Metal2 0.65 Metal3 0.35}
+
+# Read the constraints again once the tree is built
+# The APB and stream budgets count from the register clock pin nearest each clock's mean arrival, which is
+# 2.7 ns into apb_clk's tree across the band. Read before the tree, the routing stage's repair saw the
+# inputs 2.7 ns early and left a path from apb_paddr to channel 3's bridge 1.0 ns short (run r26).
+set constraints_on_tree 1
 set max_signal_layer TopMetal2

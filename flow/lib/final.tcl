@@ -50,5 +50,9 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
 set_propagated_clock [all_clocks]
+if {[info exists constraints_on_tree] && $constraints_on_tree} {
+  read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
+  set_propagated_clock [all_clocks]
+}
 check_constrained
 report_stage final $report_dir

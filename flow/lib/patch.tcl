@@ -43,6 +43,11 @@ set ::clock_tree_built 1
 read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+if {[info exists constraints_on_tree] && $constraints_on_tree} {
+  read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $dont_use
 if {![info exists clock_wire_layers]} {
   set clock_wire_layers [list $min_route_layer $max_signal_layer]
@@ -109,6 +114,7 @@ foreach net [$block_db getNets] {
   }
 }
 puts "patch: $destroyed nets to route again"
+set adjustments [expr {[info exists global_route_adjustments] ? $global_route_adjustments : {Metal2 0.65 Metal3 0.5}}]
 set inside 0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
@@ -117,7 +123,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
   if {$inside} {
     set_global_routing_layer_adjustment [$layer getName] \
-      [expr {[dict exists {Metal2 0.65 Metal3 0.5} [$layer getName]] ? [dict get {Metal2 0.65 Metal3 0.5} [$layer getName]] : 0.15}]
+      [expr {[dict exists $adjustments [$layer getName]] ? [dict get $adjustments [$layer getName]] : 0.15}]
   }
   if {[$layer getName] eq $max_signal_layer} break
 }

@@ -17,6 +17,13 @@ set ::clock_tree_built 1
 read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+# A block may read its constraints again on the built tree, so that port budgets that count from a clock's
+# mean arrival find their reference pin, as sign-off reads them
+if {[info exists constraints_on_tree] && $constraints_on_tree} {
+  read_constraints [list $::env(CONSTRAINTS_DIR)/$block.func.sdc]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $dont_use
 
 # Restrict signals to the block's own layers

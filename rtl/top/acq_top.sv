@@ -93,7 +93,7 @@ module acq_top
   logic [31:0]               req_wdata;
   logic [3:0]                req_strb;
   logic                      req_write;
-  logic                      req_start;
+  logic                      req_access;
   logic [1:0]                req_operation;
   logic [CHANNELS:0][31:0]   channel_return;
   logic [CHANNELS-1:0]       swap_pending;
@@ -222,7 +222,7 @@ module acq_top
       .req_wdata(req_wdata),
       .req_strb(req_strb),
       .req_write(req_write),
-      .req_start(req_start),
+      .req_access(req_access),
       .req_operation(req_operation),
       .return_in(channel_return[k + 1]),
       .return_out(channel_return[k]),
@@ -232,6 +232,8 @@ module acq_top
       .bridge_launch(bridge_launch[k]),
       .bridge_done(bridge_done[k]),
       .bridge_result(bridge_result[k]),
+      .bridge_closing(bridge_closing[k]),
+      .bridge_closed(bridge_closed[k]),
       .half_in_use(stat_half[k]),
       .run(run[k]),
       .cfg_level_low(cfg_level_low[k]),
@@ -477,7 +479,7 @@ module acq_top
     .req_wdata(req_wdata),
     .req_strb(req_strb),
     .req_write(req_write),
-    .req_start(req_start),
+    .req_access(req_access),
     .req_operation(req_operation),
     .channel_return(channel_return[0]),
     .swap_pending(swap_pending),

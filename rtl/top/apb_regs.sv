@@ -37,7 +37,7 @@ module apb_regs
   output logic [31:0]               req_wdata,
   output logic [3:0]                req_strb,
   output logic                      req_write,
-  output logic                      req_start,
+  output logic                      req_access,
   output logic [1:0]                req_operation,
 
   // Read return and state from the channel register units
@@ -191,7 +191,7 @@ module apb_regs
   assign req_wdata     = pwdata;
   assign req_strb      = pstrb;
   assign req_write     = local_write && channel_page;
-  assign req_start     = decide && bridge_access && !refused;
+  assign req_access    = decide && bridge_access;
   assign req_operation = bridge_operation;
 
   // Gather STATUS

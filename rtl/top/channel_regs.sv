@@ -19,7 +19,7 @@ module channel_regs
   input  logic [31:0] req_wdata,
   input  logic [3:0]  req_strb,
   input  logic        req_write,
-  input  logic        req_start,
+  input  logic        req_access,
   input  logic [1:0]  req_operation,
 
   // Read return, from the units east of this one and on towards apb_regs
@@ -35,6 +35,8 @@ module channel_regs
   input  logic        bridge_launch,
   input  logic        bridge_done,
   input  logic [31:0] bridge_result,
+  input  logic        bridge_closing,
+  input  logic        bridge_closed,
 
   // Channel
   input  logic        half_in_use,
@@ -76,6 +78,7 @@ module channel_regs
 
   logic        addressed;
   logic        selected;
+  logic        refused;
   logic [31:0] read_value;
   logic [31:0] written;
   logic        commit_launch;
@@ -105,7 +108,12 @@ module channel_regs
 
   assign addressed    = req_channel == CHANNEL;
   assign selected     = req_write && addressed;
-  assign bridge_start = req_start && addressed;
+
+  // Refuse at once on a closing or closed bridge, or a pending swap
+  // apb_regs makes the same decision for PSLVERR from the state this unit returns. Deciding the start here
+  // keeps the path from the APB pins to the bridge a single trip along the band.
+  assign refused      = bridge_closing || bridge_closed || (req_operation == MASK_WRITE && swap_pending);
+  assign bridge_start = req_access && addressed && !refused;
 
   // Select the local register, or the bridge's snapshot for a status read
   always_comb begin

@@ -58,7 +58,7 @@ module status_armed_tb;
     .req_wdata(),
     .req_strb(),
     .req_write(),
-    .req_start(),
+    .req_access(),
     .req_operation(),
     .channel_return('0),
     .swap_pending('0),
