@@ -33,3 +33,7 @@ r22,d14fb44,acq_top-eco,signoff on the r22 patched database with the review's be
 r23,d14fb44,acq_top-eco,drc with every extra rule set,,,,,0,,r22's patched top GDS: main and extra sets 0 to 5 clean in 5680 s
 r25,03acdcc,acq_top-eco,strict antenna check and register-file test of STATUS bit 5 on r22's patched top,,,,,0,,ANTENNA_STRICT PASS 0 markers in 31 rules (about 20 min); STATUS_ARMED PASS (80 reads) and FAIL on the copy without the running term
 r24,95403a9,both,make -j2 signoff --release (clean checkout; release 1.1),1.051,0.000,0.064,0,0,303021,release 1.1: SIGNOFF PASS acq_channel (31) acq_top (32) acq_top-eco (33) with lock goals faults record; ECO 36 cells added 0 moved 182 nets rerouted stage 864 s; own checks pass on both tops; 8977 s; layouts equal r15 and r22
+r26,f45fe17,acq_top,band trials 150/170/185 um at placement and global route,,,,28,,,150 um stopped overflowing; 170 um 28 overflow; 185 um 0 overflow without clock nets; APB loop -0.493/-0.422/-0.285 ns at placement with the platform wire estimate
+r26,f45fe17,acq_top,185 um trials a A B C D E to global route,1.191,0.000,0.062,0,,,a: 1 overflow; A routability-driven: overflow in the clock alignment routes; B density 0.40: stopped; D Metal3 35%: 0 overflow APB loop +3.497 ns; E Metal3 25%: 0 overflow
+r26,f45fe17,acq_top,trial D detailed route and extraction,-1.030,,0.072,0,0,,0 router markers; extracted setup -1.030 ns apb_paddr to ch3 bridge and -0.515 ns ch3 reset to partition pin; patch stopped on 1 overflow (fixed derating)
+r28,b74811a,acq_top,mutant draws default and seeds 2 and 3 on the 1.2 RTL,,,,,,,default 29/30 19/20 pass; seed 2 26/30 18/20 pass; seed 3 23/30 18/20 below 26; with tests/bench/register_cases.patch 26/30 19/20 and 24/30 19/20

@@ -110,7 +110,7 @@ reason = "tile FIFO words, written before the Gray write pointer that makes them
 
 [[crossing]]
 scheme = "other"
-from = ["cfg_*", "mask_addr", "mask_data"]
+from = ["g_channel[*].u_regs.cfg_*", "g_channel[*].u_regs.mask_addr", "g_channel[*].u_regs.mask_data"]
 reason = "configuration and mask words held over the bridge handshake, captured inside the partition on cfg_load or mask_write, which the bridge raises only after its synchronized request"
 
 # The clock-stop check must see a root gate that stays open while its channel is stopped

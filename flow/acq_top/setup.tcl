@@ -86,4 +86,10 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.35}
 # 2.7 ns into apb_clk's tree across the band. Read before the tree, the routing stage's repair saw the
 # inputs 2.7 ns early and left a path from apb_paddr to channel 3's bridge 1.0 ns short (run r26).
 set constraints_on_tree 1
+
+# Patch
+# Routing every net again moved the APB read loop by 0.48 ns and one buffer's load by 1% (run r27), so the
+# patch repairs setup with 0.6 ns to spare and slew and capacitance with 20%
+set patch_setup_margin 0.6
+set patch_design_margin 20
 set max_signal_layer TopMetal2

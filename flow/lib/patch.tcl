@@ -93,7 +93,12 @@ if {$clock_edits == 0 && $limits == 0 && $hold >= 0.0} {
 set block_db [ord::get_db_block]
 remove_fillers
 if {$limits > 0} {
-  repair_design -slew_margin 10 -cap_margin 10
+  set patch_margin [expr {[info exists patch_design_margin] ? $patch_design_margin : 10}]
+  repair_design -slew_margin $patch_margin -cap_margin $patch_margin
+}
+# A block may also repair setup here, with the margin its paths move by when every net is routed again
+if {[info exists patch_setup_margin]} {
+  repair_timing -setup -setup_margin $patch_setup_margin -max_buffer_percent $max_buffer_percent
 }
 repair_hold_with $hold_buffers $hold_margin $max_buffer_percent
 set_dont_use $dont_use
