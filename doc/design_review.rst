@@ -161,7 +161,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - With the channel registers moved up to 4.7 mm east of the APB pins, registering the request bus would add a wait state to every channel register access. The testbench fails a plain register access that takes a wait state (and a refused bridge access answered after one), so the ``resets`` run would fail on its first ``RUN`` read-back.
      - serious
      - The request bus and the read return are not registered, and the request is decoded once in ``apb_regs``. The loop from ``apb_paddr`` through channel 3's unit and back to the ``prdata`` flops is a budget of 20 - 9 - 0.6 = 10.4 ns at the slow corner, checked at placement and at global routing by ``scripts/apb_loop.tcl`` and at sign-off by the timing check.
-     - Every bench run on the RTL and on the netlists (``signoff`` bench and gatesim); ``scripts/apb_loop.tcl`` in run r26; ``signoff`` timing
+     - Every bench run on the RTL and on the netlists (``signoff`` bench and gatesim); ``scripts/apb_loop.tcl`` in runs r26, r27 and r29 (+2.900 ns on the final extraction of r29); ``signoff`` slack (r29)
    * - A-2
      - With ``STATUS`` bit 5 in the RTL and the bench that tests it locked, the 1.1 ECO stages would apply their patches a second time, and the register-file test of bit 5 would no longer compile against the split ``apb_regs``.
      - serious
@@ -171,7 +171,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - The top's RTL changes, so its mutant draws are new samples against a bench that can't be edited. At the bench's kill rate on the top, a draw under 26 of 30 comes about one time in three.
      - serious
      - The default draw and seeds 2 and 3 run on the new RTL before layout. Survivors that a port can show get bench cases as a patch against the locked bench (``tests/bench/register_cases.patch``), to be folded into the bench, and the others are worked through.
-     - Draws of run r26 and their record
+     - Draws of run r28 and their record
    * - A-4
      - A register unit flop on ``ch_clkK`` with the APB reset would have its removal against ``ch_clkK`` never timed, and one with channel K's reset would lose the committed values at a restart.
      - minor

@@ -198,7 +198,7 @@ The block has 10 scan chains, each in one clock domain.
      - ``disp_clk``
      - Stream arbiter and the read side of every tile FIFO
 
-Chains ``0`` to ``7`` hold CHAINS_CH flops each, chain 8 holds CHAINS_APB and chain 9 holds CHAINS_DISP (run r27, ``tests/scan_shift.sh``). The twelve flops of ``STATUS`` bit 5 (``armed[K]`` and its synchronizer into ``apb_clk``), which release 1.1 added by ECO off the chains, are ordinary scan flops from release 1.2: ``armed[K]`` is on chain ``2K`` or ``2K+1`` with channel K's flops, and its synchronizer is on chain 8. The spare cells are on no chain (:doc:`plan`, Floorplan). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+Chains ``0`` to ``7`` hold 1,547 or 1,548 flops (176 or 177 of them in the top), chain 8 holds 736 and chain 9 holds 157 (run r27, ``tests/scan_shift.sh``). The twelve flops of ``STATUS`` bit 5 (``armed[K]`` and its synchronizer into ``apb_clk``), which release 1.1 added by ECO off the chains, are ordinary scan flops from release 1.2: ``armed[K]`` is on chain ``2K`` or ``2K+1`` with channel K's flops, and its synchronizer is on chain 8. The spare cells are on no chain (:doc:`plan`, Floorplan). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
 
 Power
 -----
@@ -216,13 +216,46 @@ Abstract
    * - Item
      - Value
    * - Size
-     - 5,136 x 1,867.32 um (``acq_top.lef``); the partition is 1,252.8 x 1,477.98 um
+     - 5,136 x 1,693.44 um (``acq_top.lef``), 5,136 x 1,867.32 um up to release 1.1; the partition is 1,252.8 x 1,477.98 um
    * - Pin sides
      - sample ports and channel clocks on the south edge, stream and ``disp_*`` on the north edge, APB, triggers, ADC stop, scan and test on the west edge; none on the east edge
    * - Routing layers
      - Metal1 to TopMetal2 across the whole block; the partitions use Metal1 to Metal5 with a TopMetal1 grid inside
    * - Keep-outs
      - The obstructions cover the outline on every layer from Metal1 to TopMetal2, apart from the pins, so no chip-level wire may cross the block
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the ports, the registers, the packets and the partition of release 1.1, and cuts the top's north band from 361.8 to 187.9 um. The block's outline becomes 5,136.0 x 1,693.44 um (8,697,508 um2, against 9,590,556 um2), with the pins on the same edges in the same order. Each channel's registers now sit in a register unit over its own partition, and ``STATUS`` bit 5 is part of the RTL. A ``MASK_DATA`` write now takes bits 15:0 as they are on ``apb_pwdata`` whatever its strobes, as :doc:`interface` specifies; releases 1.0 and 1.1 merged a partial-strobe write with the previous mask word.
+
+The top carries 100 spare cells for metal-only changes in five groups of 20, made after placement and placed near the logic they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Near
+     - Centre before legalization (um)
+   * - ``spare_ch0_*``
+     - channel 0's register unit, bridge, controller and FIFO
+     - (856.7, 1,603.5)
+   * - ``spare_ch1_*``
+     - the same of channel 1
+     - (1,982.7, 1,600.4)
+   * - ``spare_ch2_*``
+     - the same of channel 2
+     - (3,194.1, 1,599.7)
+   * - ``spare_ch3_*``
+     - the same of channel 3
+     - (4,320.7, 1,588.4)
+   * - ``spare_regs_*``
+     - the APB slave at the west end
+     - (138.0, 1,642.5)
+
+The centres are those of run r27, and the placement stage lists each cell's master and place in ``build/acq_top/reports/spares.txt``.
+
+Each group holds four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``, two each of ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, and two ``sg13g2_dfrbp_1``. Every input is tied through its own tie cell (``<cell>_tie_<pin>``), the flops are clocked by their group's clock (``ch_clkK`` or ``apb_clk``) with ``RESET_B`` tied high, and every output is open. The spares are on no scan chain.
 
 Release 1.1
 -----------

@@ -37,3 +37,5 @@ r26,f45fe17,acq_top,band trials 150/170/185 um at placement and global route,,,,
 r26,f45fe17,acq_top,185 um trials a A B C D E to global route,1.191,0.000,0.062,0,,,a: 1 overflow; A routability-driven: overflow in the clock alignment routes; B density 0.40: stopped; D Metal3 35%: 0 overflow APB loop +3.497 ns; E Metal3 25%: 0 overflow
 r26,f45fe17,acq_top,trial D detailed route and extraction,-1.030,,0.072,0,0,,0 router markers; extracted setup -1.030 ns apb_paddr to ch3 bridge and -0.515 ns ch3 reset to partition pin; patch stopped on 1 overflow (fixed derating)
 r28,b74811a,acq_top,mutant draws default and seeds 2 and 3 on the 1.2 RTL,,,,,,,default 29/30 19/20 pass; seed 2 26/30 18/20 pass; seed 3 23/30 18/20 below 26; with tests/bench/register_cases.patch 26/30 19/20 and 24/30 19/20
+r27,b74811a,acq_top,first layout of the 1.2 top and signoff --record,-0.259,-0.259,0.071,0,0,306190,SIGNOFF FAIL: slack (APB loop after the patch reroute) electrical (303.9 fF) crossings (config) levels faults; 26 passed; partition rebuilt DEF ebfdafb8; own checks pass but flat setup
+r29,e281087,both,second patch with setup repair and signoff of both levels,0.224,0.000,0.086,0,0,,acq_channel SIGNOFF PASS (31); acq_top fails electrical (fanout8297 337.4 fF) and lvs (ran beside the partition; PASS alone); own checks pass; strict antenna 10 markers at one pin

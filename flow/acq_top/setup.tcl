@@ -88,8 +88,9 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.35}
 set constraints_on_tree 1
 
 # Patch
-# Routing every net again moved the APB read loop by 0.48 ns and one buffer's load by 1% (run r27), so the
-# patch repairs setup with 0.6 ns to spare and slew and capacitance with 20%
+# Routing every net again took the APB read loop from +2.569 ns on the detailed route's extraction to
+# -0.259 ns, and one buffer 1% over its load limit (run r27), so the patch repairs setup with 0.6 ns to
+# spare and slew and capacitance with 20%
 set patch_setup_margin 0.6
 set patch_design_margin 20
 set max_signal_layer TopMetal2

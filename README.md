@@ -6,15 +6,39 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ![Routed top](doc/images/acq_top_routed.png)
 
-*The routed 1.0 top (run r11, which the release runs r15, r21 and r24 repeat exactly; the ECO of release 1.1 adds 47 cells to it): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band that holds the top logic.*
+*The routed 1.0 top (run r11, which the release runs r15, r21 and r24 repeat exactly; the ECO of release 1.1 adds 47 cells to it): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band that holds the top logic. The 1.2 top keeps this arrangement with a band of 187.9 um instead of 361.8 um.*
 
 ## Status
 
-This is **release 1.1**. The release run r24 cloned commit `95403a9` into an empty folder beside the locked limits and ran, with an empty `HOME` and no build folder, `make -j2 signoff SIGNOFF_FLAGS=--release` (exit 0 in 8,977 s). It built the partition and the 1.0 top from synthesis, patched the routed 1.0 top with the ECO of release 1.1, and gave **SIGNOFF PASS** at the release bars for the partition `acq_channel` (31 checks), the 1.0 top `acq_top` (32 checks) and the patched top `acq_top-eco` (33 checks), with `lock`, `goals`, `faults` and `record` passing in each. The project's own checks passed on both tops, and the hand-off of the patched top with the 1.0 partition was written. The partition's and the 1.0 top's layouts repeat releases 1.0 and 1.0.1 (runs r15 and r21) exactly, and the patched top repeats run r22, by DEF md5.
+The signed-off release is still **release 1.1**: commit `95403a9`, release run r24, SIGNOFF PASS for the partition `acq_channel`, the 1.0 top `acq_top` and the patched top `acq_top-eco`. Its target table follows below.
 
-Release 1.1 adds bit 5 (armed) to each channel's byte of `STATUS`, by an ECO on the routed 1.0 top: 36 logic cells added (47 with antenna diodes), no 1.0 cell moved, removed or resized, 182 nets routed again, setup +1.055 to +1.051 ns and hold +0.065 to +0.064 ns, a stage of 864 s (run r24). The 1.0 top stays buildable and signed off. Every figure below comes from run r24 unless another run is named; the commits after `95403a9` add a test, CI stages and records, and change no RTL, constraint or flow script.
+**Release 1.2 is in progress on `main` and not signed off.** It cuts the top's north band to about half its height. The partition, its RTL and its layout are unchanged (its final DEF repeats release 1.0's, md5 `ebfdafb8...`, when rebuilt with the current flow files in run r27). The top's RTL now holds `STATUS` bit 5 and splits the register file into a unit per channel, and its layout has a 185 um band (187.9 um in rows), spare cells and a wiring rule on the channel clock trunks.  Its latest layout (run r29: die 8,697,508 um2, 5,136 x 1,693.44 um, under the goal of 8,700,000 um2) signs off the partition, and the top fails `electrical` on one pin; the open items below say what remains.
 
-The previous release, 1.0.1, is commit `b66caa1` with run r21.
+| 1.2 top against 1.1 | Release 1.1 (r24) | 1.2 (r29, not signed off) |
+|---|---|---|
+| Die area | 9,590,556 um2 (5,136 x 1,867.32 um) | 8,697,508 um2 (5,136 x 1,693.44 um) |
+| North band height | 361.8 um | 187.9 um |
+| Setup, top (flow, slow) | +1.055 ns (`signoff`) | +0.224 ns (final stage) |
+| Hold, top (flow, fast) | +0.065 ns (`signoff`) | +0.086 ns (final stage) |
+| Flat setup, func slow | +0.602 ns | +0.226 ns |
+| `ch_clk` insertion at most, slow | 2.951 ns | 3.084 ns |
+| `disp_clk` insertion, slow | 1.021 ns | 1.563 ns |
+| IR drop, top | 0.58% | 0.49% VDD, 0.11% VSS |
+
+### Open items of release 1.2
+
+- `electrical` fails on one pin in run r29: `fanout8297`, an `sg13g2_buf_1` placed by placement repair on a 1.1 mm net, drives 337.4 fF at the slow corner (302.8 fF at typical) against 300 fF, because the patch's antenna rounds put six diodes on its net after the patch's own repair. A scripted ECO that sized it to `sg13g2_buf_2` in the fill beside it and routed only its nets stopped in the detailed router (`DRT-1010`, the router's own off-grid jogs at block and partition pins can't be read back), and routing those pin nets again too left 269,458 violations; it is not in the flow (run r29). The next step is to repair capacitance after the patch's antenna rounds, or to leave headroom for diodes in the repair.
+- No release run of 1.2 has been made, so neither `--release` nor the record of the 1.2 top's figures has been checked. `runs/signoff.csv` still holds release 1.1's figures.
+- The strict antenna check (`make check-antenna-top`) finds 10 markers on the r29 top, all on one gate pin's net near the north edge at x = 2,376.5 um; `signoff`'s antenna check passes (run r29).
+- The extra DRC rule sets have not been run on the 1.2 top.
+- The top's mutant draw with seed 3 catches 23 of 30 on the locked bench and 24 of 30 with the bench cases of `tests/bench/register_cases.patch`, under the bar of 26; its survivors can't be seen at the ports (run r28). The default draw and seed 2 pass. The patch, which also lengthens one wait in the `triggers` run, waits to be reviewed and folded into the locked bench; until then the draws count only the locked bench.
+- The channel clock trunks carry a double-width, double-spacing rule, but stay on Metal2 and Metal3: the router has no layer range for single nets, and extraction gives the wider Metal2 the same resistance, so the rule changed the trunks' delay by no more than 0.03 ns (the plan, section Clock trees; measured on the 1.1 layout).
+- The APB read loop's margin depends on the patch's full reroute: on run r27's layout it went from +2.569 ns on the detailed route's extraction to -0.259 ns after the reroute, and on run r29's to +2.900 ns after a setup repair of nine cells.
+- The bench's CPU time over its twelve runs is 40 to 43 s when the machine is loaded (note only).
+
+### Release 1.1
+
+Every figure in this table comes from run r24 unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,16 +75,16 @@ The previous release, 1.0.1, is commit `b66caa1` with run r21.
 | Coverage | 90% of lines and branches | lines 98.7% (partition), 99.0% (top and patched top), branches 98.7% at all three | r24 |
 | Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r24, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1) and `runs/r24-release-1.1.rst` (1.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1) and `runs/r24-release-1.1.rst` (1.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, and the second patch and sign-off in `runs/r29-top-1.2-patch.rst`.
 
-### Open items
+### Open items of release 1.1
 
 - The top's mutant draw with seed 3 catches 24 of 30, under the bar of 85%. None of its six survivors can be seen at the ports: two keep a stopped partition's clock running and fail `tests/clock_stop.sh`, and four are reset or idle-read changes that are overwritten before any read (run r20 gives each one). The draw with seed 2 and both partition draws pass, as do the default draws in the release run. The project's scripts do not count as kills in a draw.
-- The full bench cannot tell the AND of bit 5 with the running state from the armed state alone, because the trigger leaves its armed state as soon as a stop reaches it; a copy without the AND passes every bench run (run r22, review row ECO-3 in `doc/design_review.rst`). `tests/status_armed.sh` drives the register file alone with the two states set independently and fails on that copy (`make test-status-armed-fault`); it is a CI stage and part of `make eco-checks` from commit `03acdcc`, after the release commit, so the release run r24 did not run it (run r25 did).
+- The full bench cannot tell the AND of bit 5 with the running state from the armed state alone, because the trigger leaves its armed state as soon as a stop reaches it; a copy without the AND passes every bench run (run r22, review row ECO-3 in `doc/design_review.rst`). `tests/status_armed.sh` drives the register file alone with the two states set independently and fails on that copy (`make test-status-armed-fault`); it was a CI stage from commit `03acdcc`, after the release commit, so the release run r24 did not run it (run r25 did).
 - The frozen table of the patched top lists only the clock-tree changes (the new flops and the new leaf) under `except`. `signoff` reads new cells and the fill cells removed under them as no change to pins, outline or placement, and fails on an `except` name that matches no change, so those are described in the table's reason and counted in the ECO's report instead.
 - The bench's CPU time over its twelve runs goes over the 40 s it is written for when the machine is loaded: 41.4 s at the partition and 43.6 s at the patched top in run r24, beside the other sign-offs and CI (32.5 s at the 1.0 top). `signoff` reports it as a note without failing.
 - The channel trunks are buffers placed in the channels and routed by the router on Metal2 and Metal3; no TopMetal1 layer is forced on them. The plan describes what is built.
-- The stricter antenna check of the top's GDS (`make check-antenna-top`) is not part of `make signoff`, because it takes about 20 minutes. It found 0 markers on run r11's GDS, whose layout the releases repeat, and 989 with the diodes taken out (`make check-antenna-top-fault`). On the patched top of run r22 it found 0 markers (`make eco-check-antenna`, run r25).
+- The stricter antenna check of the top's GDS (`make check-antenna-top`) is not part of `make signoff`, because it takes about 20 minutes. It found 0 markers on run r11's GDS, whose layout the releases repeat, and 989 with the diodes taken out (`make check-antenna-top-fault`). On the patched top of run r22 it found 0 markers (run r25).
 
 ## Building and testing
 
@@ -68,11 +92,11 @@ The test command is
 
     make ci
 
-It runs, as counted stages, the `signoff` function checks (lock, design, bench, coverage and mutants) at both levels and on the patched RTL of release 1.1 (`signoff/acq_top-eco.toml`), the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests, among them `tests/status_armed.sh` on the patched RTL. `.ci/run` installs what it needs and calls it.
+It runs, as counted stages, the `signoff` function checks (lock, design, bench, coverage and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the partition's floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests, among them `tests/status_armed.sh`. `.ci/run` installs what it needs and calls it. The top's band, die area and groups are checked by `scripts/check_top_floorplan.tcl` in `make checks`, since the top's placement needs the routed partition's views, which CI does not build.
 
-`make signoff` builds both levels to GDS, patches the routed top with the ECO of release 1.1 (`flow/eco/status_armed.tcl`, with the RTL and bench changes as patches in `eco/` applied to copies under `build/eco/`), runs `signoff` on the partition, the 1.0 top and the patched top (`signoff/acq_top-eco.toml`), runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test and the latency test) and the same checks on the patched top, with the register-file test of `STATUS` bit 5 (`make eco-checks`), and writes the hand-off of the patched top with the 1.0 partition (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS, and `make eco-check-antenna` on the patched top's. `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
+`make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test and the register-file test of `STATUS` bit 5 with its fault), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). Release 1.1, whose top is the 1.0 top with an ECO, builds with `make signoff` from its own commit `95403a9`. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
-The top's flow has a patch stage after detailed routing: it extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew, capacitance and hold on the extracted parasitics, and routes the block again when anything changed.
+The top's flow has a patch stage after detailed routing: it extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew, capacitance, setup (with 0.6 ns to spare) and hold on the extracted parasitics, and routes the block again when anything changed.
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off, which the project does not change or wrap), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`.
 
@@ -82,11 +106,11 @@ Tools that the project needs, all used where they are installed: the `signoff` c
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and sizes, `channel/` the partition, `top/` the top |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | the project's own tests and planted faults |
+| `tests/` | the project's own tests and planted faults; `tests/bench/` holds bench cases as patches against the locked testbench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library (`lib/`) and per-block setup, floorplan, clock and ECO files |
-| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, layout picture |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `flow/` | Tcl flow library (`lib/`) and per-block setup, floorplan, groups, spare cells, clock and trunk rule files |
+| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, APB loop report, layout picture |
+| `signoff/` | sign-off configurations and locked limits (the pending list is `tb/pending`) |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | the plan, the interface, the partition, integration notes and the review table (reStructuredText) |
 | `runs/` | run table, recorded sign-off figures and run records |
