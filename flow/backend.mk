@@ -12,7 +12,7 @@ acq_channel-final: $(BUILD)/acq_channel/final.odb
 acq_channel-gds: $(BUILD)/acq_channel/final.gds
 acq_channel-views: $(BUILD)/acq_channel/views/acq_channel.lef
 acq_top-cts: $(BUILD)/acq_top/cts.odb
-acq_top-patch: $(BUILD)/acq_top/patch.odb
+acq_top-patch: $(BUILD)/acq_top/patch_2.odb
 acq_top-grt: $(BUILD)/acq_top/grt.odb
 acq_top-route: $(BUILD)/acq_top/route.odb
 acq_top-final: $(BUILD)/acq_top/final.odb
@@ -42,8 +42,14 @@ $(BUILD)/acq_top/patch.odb: $(BUILD)/acq_top/route.odb flow/lib/patch.tcl flow/l
 	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -log $(@D)/logs/patch.log flow/lib/patch.tcl
 
+# Second pass: what the first pass's reroute left, on the rerouted block's extraction
+$(BUILD)/acq_top/patch_2.odb: $(BUILD)/acq_top/patch.odb
+	@echo "patch, second pass: acq_top"
+	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) PATCH_PASS=2 \
+	  $(OPENROAD) -log $(@D)/logs/patch_2.log flow/lib/patch.tcl
+
 # Final database, DEF, netlist and parasitics
-$(BUILD)/acq_top/final.odb $(BUILD)/acq_top/final.def $(BUILD)/acq_top/final.v &: $(BUILD)/acq_top/patch.odb flow/lib/final.tcl flow/lib/corners.tcl
+$(BUILD)/acq_top/final.odb $(BUILD)/acq_top/final.def $(BUILD)/acq_top/final.v &: $(BUILD)/acq_top/patch_2.odb flow/lib/final.tcl flow/lib/corners.tcl
 	@echo "final: acq_top"
 	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) ROUTED_DB=$(CURDIR)/$< $(OPENROAD) -log $(@D)/logs/final.log flow/lib/final.tcl
 
@@ -77,7 +83,8 @@ $(CHANNEL_VIEWS) &: $(BUILD)/acq_channel/final.odb flow/lib/views.tcl constraint
 acq_channel-signoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS)
 	signoff run signoff/acq_channel.toml $(SIGNOFF_FLAGS)
 
-acq_top-signoff: $(BUILD)/acq_top/final.gds
+# The top's levels and lvs checks read the partition's report, so the top waits for the partition's run
+acq_top-signoff: $(BUILD)/acq_top/final.gds acq_channel-signoff
 	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
 
 # Views of the top, one corner a session
