@@ -51,7 +51,11 @@ if {[info exists ::env(SPEF)]} {
 # Read the constraints again on propagated clocks
 # The port budgets count from the register clock pin nearest each clock's mean arrival, which the
 # constraints can find only once the tree's delays are known
+# The constraints count the budgets from the tree only where ::clock_tree_built is set: without it, up to
+# run r29, the launch of every APB input left out apb_clk's insertion and the loop read about 2.7 ns better
+# than the flow's and sign-off's timing on the same parasitics.
 if {$stage ni {place}} {
+  set ::clock_tree_built 1
   read_constraints [list $::env(CONSTRAINTS_DIR)/acq_top.func.sdc]
   set_propagated_clock [all_clocks]
 }

@@ -97,8 +97,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 if {$clock_edits == 0 && $limits == 0 && $hold >= 0.0} {
   puts "patch: nothing to repair"
   close $handle
-  write_db $out_dir/$patch_out
-  puts "patch: wrote $out_dir/$patch_out"
+  # Extraction drops the router's patch shapes from the database: written after it, the block broke the
+  # minimum-area rules of Metal2 to Metal4 in 9,954 places (run r30). The routed file is copied instead.
+  file copy -force $out_dir/$patch_in $out_dir/$patch_out
+  puts "patch: copied $out_dir/$patch_in to $out_dir/$patch_out"
   exit
 }
 
