@@ -39,3 +39,4 @@ r26,f45fe17,acq_top,trial D detailed route and extraction,-1.030,,0.072,0,0,,0 r
 r28,b74811a,acq_top,mutant draws default and seeds 2 and 3 on the 1.2 RTL,,,,,,,default 29/30 19/20 pass; seed 2 26/30 18/20 pass; seed 3 23/30 18/20 below 26; with tests/bench/register_cases.patch 26/30 19/20 and 24/30 19/20
 r27,b74811a,acq_top,first layout of the 1.2 top and signoff --record,-0.259,-0.259,0.071,0,0,306190,SIGNOFF FAIL: slack (APB loop after the patch reroute) electrical (303.9 fF) crossings (config) levels faults; 26 passed; partition rebuilt DEF ebfdafb8; own checks pass but flat setup
 r29,e281087,both,second patch with setup repair and signoff of both levels,0.224,0.000,0.086,0,0,,acq_channel SIGNOFF PASS (31); acq_top fails electrical (fanout8297 337.4 fF) and lvs (ran beside the partition; PASS alone); own checks pass; strict antenna 10 markers at one pin
+r30,832e927,both,rebuild from empty; two-pass patch of the top; signoff --record of both levels,0.099,0.000,0.058,0,0,306209,acq_channel SIGNOFF PASS (30) DEF ebfdafb8; acq_top SIGNOFF PASS (31) DEF 724db71a; die 8697508 um2; a second-pass reroute gave -0.356 ns (dropped); an extracted write dropped 9954 min-area patches (fixed)

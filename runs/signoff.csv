@@ -16,31 +16,16 @@ acq_channel,timed_endpoints,13138
 acq_channel,wire_length_um,1.34186e+06
 acq_top,bench_channel_msps,940.1
 acq_top,bench_stop_ack_cycles,23
-acq_top,cell_area_um2,302041
-acq_top,core_area_um2,9.5428e+06
-acq_top,die_area_um2,9.59056e+06
-acq_top,excepted_endpoints,6606
+acq_top,cell_area_um2,306209
+acq_top,core_area_um2,8.65059e+06
+acq_top,die_area_um2,8.69751e+06
+acq_top,excepted_endpoints,7712
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.065099
+acq_top,hold_slack_ns,0.057981
 acq_top,max_delays_ns,8.51
 acq_top,period_ns,8.51
-acq_top,power_mw,160.062
-acq_top,setup_slack_ns,1.05497
-acq_top,synth_cells,10819
-acq_top,timed_endpoints,12844
-acq_top,wire_length_um,1.89521e+06
-acq_top-eco,bench_channel_msps,940.1
-acq_top-eco,bench_stop_ack_cycles,23
-acq_top-eco,cell_area_um2,303021
-acq_top-eco,core_area_um2,9.5428e+06
-acq_top-eco,die_area_um2,9.59056e+06
-acq_top-eco,excepted_endpoints,6656
-acq_top-eco,exceptions,16
-acq_top-eco,hold_slack_ns,0.063684
-acq_top-eco,max_delays_ns,8.51
-acq_top-eco,period_ns,8.51
-acq_top-eco,power_mw,160.141
-acq_top-eco,setup_slack_ns,1.0509
-acq_top-eco,synth_cells,10744
-acq_top-eco,timed_endpoints,12893
-acq_top-eco,wire_length_um,1.90852e+06
+acq_top,power_mw,158.736
+acq_top,setup_slack_ns,0.098508
+acq_top,synth_cells,11276
+acq_top,timed_endpoints,12917
+acq_top,wire_length_um,2.53079e+06

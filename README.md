@@ -12,28 +12,33 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 The signed-off release is still **release 1.1**: commit `95403a9`, release run r24, SIGNOFF PASS for the partition `acq_channel`, the 1.0 top `acq_top` and the patched top `acq_top-eco`. Its target table follows below.
 
-**Release 1.2 is in progress on `main` and not signed off.** It cuts the top's north band to about half its height. The partition, its RTL and its layout are unchanged (its final DEF repeats release 1.0's, md5 `ebfdafb8...`, when rebuilt with the current flow files in run r27). The top's RTL now holds `STATUS` bit 5 and splits the register file into a unit per channel, and its layout has a 185 um band (187.9 um in rows), spare cells and a wiring rule on the channel clock trunks.  Its latest layout (run r29: die 8,697,508 um2, 5,136 x 1,693.44 um, under the goal of 8,700,000 um2) signs off the partition, and the top fails `electrical` on one pin; the open items below say what remains.
+**Release 1.2 is on `main` and waits for its release run.** It cuts the top's north band from 361.8 to 187.9 um. The partition, its RTL and its layout are unchanged (its final DEF repeats release 1.0's, md5 `ebfdafb8...`, in runs r27 and r30). The top's RTL holds `STATUS` bit 5 and splits the register file into a unit per channel, and its layout has spare cells and a wiring rule on the channel clock trunks. Run r30 rebuilt both levels from the committed files and signed off each with `--record`: `SIGNOFF PASS acq_channel: 30 passed` and `SIGNOFF PASS acq_top: 31 passed` (not applicable: frozen, rebuilt and record, which `--record` writes, and levels at the partition), with `lock`, `goals` (die area 8,697,508 um2 against 8,700,000) and `faults`. Every figure in this table comes from run r30 unless another run is named.
 
-| 1.2 top against 1.1 | Release 1.1 (r24) | 1.2 (r29, not signed off) |
+| 1.2 top against 1.1 | Release 1.1 (r24) | 1.2 (r30) |
 |---|---|---|
-| Die area | 9,590,556 um2 (5,136 x 1,867.32 um) | 8,697,508 um2 (5,136 x 1,693.44 um) |
-| North band height | 361.8 um | 187.9 um |
-| Setup, top (flow, slow) | +1.055 ns (`signoff`) | +0.224 ns (final stage) |
-| Hold, top (flow, fast) | +0.065 ns (`signoff`) | +0.086 ns (final stage) |
-| Flat setup, func slow | +0.602 ns | +0.226 ns |
-| `ch_clk` insertion at most, slow | 2.951 ns | 3.084 ns |
-| `disp_clk` insertion, slow | 1.021 ns | 1.563 ns |
-| IR drop, top | 0.58% | 0.49% VDD, 0.11% VSS |
+| Die area (goal at most 8,700,000 um2, limit 9,600,000) | 9,590,556 um2 (5,136 x 1,867.32 um) | 8,697,508 um2 (5,136 x 1,693.44 um) |
+| North band height | 361.8 um | 187.9 um (185 um set; run r26 derives it) |
+| Band utilization at placement | about 16% | 25.5% (run r26) |
+| Cell area (`signoff`) | 302,041 um2 | 306,210 um2 |
+| Wire length (`signoff`) | 1,895,210 um | 2,530,800 um |
+| Power, workload run, typical corner | 160.06 mW | 158.74 mW |
+| Setup, slow corner, through the partition's views | +1.055 ns | +0.099 ns (the APB read loop, `apb_paddr[2]` to `apb_prdata[9]`) |
+| Hold, fast corner, through the partition's views | +0.065 ns | +0.058 ns |
+| Static IR drop, top | 0.58% | 0.50% on VDD, 0.11% on VSS (limit 1.0%) |
+| Mutants, default draw | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Coverage, lines and branches | 99.0%, 98.7% | 99.0%, 98.7% |
+| Logic cells of the top (`signoff` size) | 9,939 | 10,402 |
+
+The own checks of `make signoff` (flat timing, insertion and skew, the floorplan, scan shift, clock stop and reset release) were last run on the layout of run r29, whose top differs from this one only by the patch stage, and all passed there (`runs/r29-top-1.2-patch.rst`); on this layout they run in the release run.
 
 ### Open items of release 1.2
 
-- `electrical` fails on one pin in run r29: `fanout8297`, an `sg13g2_buf_1` placed by placement repair on a 1.1 mm net, drives 337.4 fF at the slow corner (302.8 fF at typical) against 300 fF, because the patch's antenna rounds put six diodes on its net after the patch's own repair. A scripted ECO that sized it to `sg13g2_buf_2` in the fill beside it and routed only its nets stopped in the detailed router (`DRT-1010`, the router's own off-grid jogs at block and partition pins can't be read back), and routing those pin nets again too left 269,458 violations; it is not in the flow (run r29). The next step is to repair capacitance after the patch's antenna rounds, or to leave headroom for diodes in the repair.
-- No release run of 1.2 has been made, so neither `--release` nor the record of the 1.2 top's figures has been checked. `runs/signoff.csv` still holds release 1.1's figures.
-- The strict antenna check (`make check-antenna-top`) finds 10 markers on the r29 top, all on one gate pin's net near the north edge at x = 2,376.5 um; `signoff`'s antenna check passes (run r29).
-- The extra DRC rule sets have not been run on the 1.2 top.
+- The release run has not been made, so `--release` has not been checked on 1.2, and the project's own checks have not been run on run r30's layout.
+- The APB read loop is the top's worst path and has +0.099 ns at sign-off (run r30). The patch routes every net again, because the detailed router stops reading back its own jogs at the partition pins (`DRT-1010`), and each such reroute has moved the loop by 0.3 to 0.75 ns (runs r29 and r30): the loop's margin is what one deterministic reroute leaves, not a designed one. The path has gates of size 1 and 2 driving wires of up to 0.22 pF across the band; repeaters on the band's long nets are the next step.
+- `scripts/apb_loop.tcl` read the loop about 2.7 ns too well after placement up to run r29, because the constraints left out the tree's insertion at the inputs there; its figures at global routing, detailed routing and the final stage in runs r27 and r29 are wrong by that much (run r30). It is mended.
+- The strict antenna check (`make check-antenna-top`) and the extra DRC rule sets were started on run r30's GDS and had not ended at this commit; run r29's top had 10 strict antenna markers on one pin's net at the north edge.
 - The top's mutant draw with seed 3 catches 23 of 30 on the locked bench and 24 of 30 with the bench cases of `tests/bench/register_cases.patch`, under the bar of 26; its survivors can't be seen at the ports (run r28). The default draw and seed 2 pass. The patch, which also lengthens one wait in the `triggers` run, waits to be reviewed and folded into the locked bench; until then the draws count only the locked bench.
 - The channel clock trunks carry a double-width, double-spacing rule, but stay on Metal2 and Metal3: the router has no layer range for single nets, and extraction gives the wider Metal2 the same resistance, so the rule changed the trunks' delay by no more than 0.03 ns (the plan, section Clock trees; measured on the 1.1 layout).
-- The APB read loop's margin depends on the patch's full reroute: on run r27's layout it went from +2.569 ns on the detailed route's extraction to -0.259 ns after the reroute, and on run r29's to +2.900 ns after a setup repair of nine cells.
 - The bench's CPU time over its twelve runs is 40 to 43 s when the machine is loaded (note only).
 
 ### Release 1.1
@@ -75,7 +80,7 @@ Every figure in this table comes from run r24 unless another run is named.
 | Coverage | 90% of lines and branches | lines 98.7% (partition), 99.0% (top and patched top), branches 98.7% at all three | r24 |
 | Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r24, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1) and `runs/r24-release-1.1.rst` (1.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, and the second patch and sign-off in `runs/r29-top-1.2-patch.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1) and `runs/r24-release-1.1.rst` (1.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, the second patch and sign-off in `runs/r29-top-1.2-patch.rst`, and the rebuild with the two-pass patch and the recorded sign-off of both levels in `runs/r30-top-1.2-two-pass-patch.rst`.
 
 ### Open items of release 1.1
 
@@ -94,9 +99,9 @@ The test command is
 
 It runs, as counted stages, the `signoff` function checks (lock, design, bench, coverage and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the partition's floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests, among them `tests/status_armed.sh`. `.ci/run` installs what it needs and calls it. The top's band, die area and groups are checked by `scripts/check_top_floorplan.tcl` in `make checks`, since the top's placement needs the routed partition's views, which CI does not build.
 
-`make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test and the register-file test of `STATUS` bit 5 with its fault), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). Release 1.1, whose top is the 1.0 top with an ECO, builds with `make signoff` from its own commit `95403a9`. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
+`make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test and the register-file test of `STATUS` bit 5 with its fault), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). Release 1.1, whose top is the 1.0 top with an ECO, builds with `make signoff` from its own commit `95403a9`. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, or `STAGE=final SPEF=build/acq_top/final_slow.spef`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
-The top's flow has a patch stage after detailed routing: it extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew, capacitance, setup (with 0.6 ns to spare) and hold on the extracted parasitics, and routes the block again when anything changed.
+The top's flow has a patch stage after detailed routing, in two passes. The first extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew and capacitance (with 30% to spare), setup (with 0.6 ns to spare) and hold on the extracted parasitics, with new nets on the placement estimate, and routes every net again when anything changed. The second extracts that result and does the same for any slew, capacitance or hold miss that the reroute left; when there is none, as in run r30, it passes the routed database on unchanged.
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off, which the project does not change or wrap), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`.
 
