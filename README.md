@@ -6,7 +6,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ![Routed top](doc/images/acq_top_routed.png)
 
-*The routed 1.0 top (run r11, which the release runs r15, r21 and r24 repeat exactly; the ECO of release 1.1 adds 47 cells to it): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band that holds the top logic. The 1.2 top keeps this arrangement with a band of 187.9 um instead of 361.8 um.*
+*The routed 1.2 top (run r30): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band of 187.9 um (361.8 um up to release 1.1) that holds the top logic, each channel's group over its partition and the APB slave at the west end.*
 
 ## Status
 
