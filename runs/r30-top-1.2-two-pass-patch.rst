@@ -72,4 +72,25 @@ A first top sign-off on the same layout had failed ``routing`` alone: 7,551 mini
 Extra checks
 ------------
 
-The strict antenna check and the extra DRC rule sets were started on this layout's GDS (md5 ``f605aefe...``, copied under the build folder) and had not ended when this record was written.
+The strict antenna check and the extra DRC rule sets ran on a copy of this layout's GDS (md5 ``f605aefe...``) under the build folder. The strict antenna check (``sh scripts/antenna_strict.sh``) passed:
+
+.. code-block:: text
+
+   ANTENNA_STRICT PASS: 0 markers
+
+Run r29's top had 10 markers on one pin's net at the north edge.
+
+The extra DRC rule sets ran as in runs r16 and r23: a configuration under the build folder, a copy of ``signoff/acq_top.toml`` without ``extra_rules = false``, with ``patience = 12`` and its files pointed at the copies, not committed, and
+
+.. code-block:: text
+
+   signoff run build/acq_top_extra.toml --only drc -j 4 --out /var/cache/celestar/so_extra_drc
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2706 s
+     gds/wires pass 0 shapes of the database are missing from the GDS
+     gds/cells pass 0 cells differ between the GDS and the database
+     deck pass ran 862 KLayout rules
+
+The main rules and extra sets 0 to 5 found no marker. The partitions are black boxes at this level; density rules were not checked, as in every run so far. The run shared the machine with the top's sign-off, the release run and CI.

@@ -36,7 +36,7 @@ The own checks of `make signoff` (flat timing, insertion and skew, the floorplan
 - The release run has not been made, so `--release` has not been checked on 1.2, and the project's own checks have not been run on run r30's layout.
 - The APB read loop is the top's worst path and has +0.099 ns at sign-off (run r30). The patch routes every net again, because the detailed router stops reading back its own jogs at the partition pins (`DRT-1010`), and each such reroute has moved the loop by 0.3 to 0.75 ns (runs r29 and r30): the loop's margin is what one deterministic reroute leaves, not a designed one. The path has gates of size 1 and 2 driving wires of up to 0.22 pF across the band; repeaters on the band's long nets are the next step.
 - `scripts/apb_loop.tcl` read the loop about 2.7 ns too well after placement up to run r29, because the constraints left out the tree's insertion at the inputs there; its figures at global routing, detailed routing and the final stage in runs r27 and r29 are wrong by that much (run r30). It is mended.
-- The strict antenna check (`make check-antenna-top`) and the extra DRC rule sets were started on run r30's GDS and had not ended at this commit; run r29's top had 10 strict antenna markers on one pin's net at the north edge.
+- The extra DRC rule sets (0 markers in 862 rules) and the strict antenna check (0 markers; run r29's top had 10 on one pin's net) ran once on run r30's GDS, outside `make signoff` (run r30).
 - The top's mutant draw with seed 3 catches 23 of 30 on the locked bench and 24 of 30 with the bench cases of `tests/bench/register_cases.patch`, under the bar of 26; its survivors can't be seen at the ports (run r28). The default draw and seed 2 pass. The patch, which also lengthens one wait in the `triggers` run, waits to be reviewed and folded into the locked bench; until then the draws count only the locked bench.
 - The channel clock trunks carry a double-width, double-spacing rule, but stay on Metal2 and Metal3: the router has no layer range for single nets, and extraction gives the wider Metal2 the same resistance, so the rule changed the trunks' delay by no more than 0.03 ns (the plan, section Clock trees; measured on the 1.1 layout).
 - The bench's CPU time over its twelve runs is 40 to 43 s when the machine is loaded (note only).
