@@ -161,7 +161,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - With the channel registers moved up to 4.7 mm east of the APB pins, registering the request bus would add a wait state to every channel register access. The testbench fails a plain register access that takes a wait state (and a refused bridge access answered after one), so the ``resets`` run would fail on its first ``RUN`` read-back.
      - serious
      - The request bus and the read return are not registered, and the request is decoded once in ``apb_regs``. The loop from ``apb_paddr`` through channel 3's unit and back to the ``prdata`` flops is a budget of 20 - 9 - 0.6 = 10.4 ns at the slow corner, checked at placement and at global routing by ``scripts/apb_loop.tcl`` and at sign-off by the timing check.
-     - Every bench run on the RTL and on the netlists (``signoff`` bench and gatesim); ``scripts/apb_loop.tcl`` at placement in runs r26 and r27, and on the final extraction in run r30 (+0.099 ns; before run r30 its figures after placement left out ``apb_clk``'s insertion at the inputs and read about 2.7 ns too good); ``signoff`` slack in run r30 (+0.099 ns, the top's worst path)
+     - Every bench run on the RTL and on the netlists (``signoff`` bench and gatesim); ``scripts/apb_loop.tcl`` at placement in runs r26 and r27, and on the final extraction in run r30 (+0.099 ns; before run r30 its figures after placement left out ``apb_clk``'s insertion at the inputs and read about 2.7 ns too good); ``signoff`` slack in runs r30 and r31 (+0.099 ns, the top's worst path)
    * - A-2
      - With ``STATUS`` bit 5 in the RTL and the bench that tests it locked, the 1.1 ECO stages would apply their patches a second time, and the register-file test of bit 5 would no longer compile against the split ``apb_regs``.
      - serious

@@ -203,7 +203,7 @@ Chains ``0`` to ``7`` hold 1,547 or 1,548 flops (176 or 177 of them in the top),
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.59% and 0.27% together (run r30). That leaves the rest of the 3% for the chip's grid up to the block's straps.
+The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). That leaves the rest of the 3% for the chip's grid up to the block's straps.
 
 The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) and 158.7 mW in release 1.2 (run r30), from the sign-off power analysis. The four partitions take 136 mW of it (33.9 mW each, 3.4 mW of that in their SRAMs), and the top's own logic and clock trees the rest.
 

@@ -10,36 +10,70 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-The signed-off release is still **release 1.1**: commit `95403a9`, release run r24, SIGNOFF PASS for the partition `acq_channel`, the 1.0 top `acq_top` and the patched top `acq_top-eco`. Its target table follows below.
+The signed-off release is **release 1.2**: commit `80951b5`, release run r31, SIGNOFF PASS for the partition `acq_channel` (31 checks) and the top `acq_top` (32 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at both levels. It cuts the top's north band from 361.8 to 187.9 um and the block's outline from 9,590,556 to 8,697,508 um2. The partition, its RTL and its layout are those of release 1.0 (final DEF md5 `ebfdafb8...`). The top's RTL holds `STATUS` bit 5 and splits the register file into a unit per channel, and its layout has spare cells and a wiring rule on the channel clock trunks. The hand-off is the 1.2 top with the 1.0 partition and the channels' insertion delays (`make handoff`). Release 1.1 (commit `95403a9`, run r24) builds from its own commit; its table is kept below.
 
-**Release 1.2 is on `main` and waits for its release run.** It cuts the top's north band from 361.8 to 187.9 um. The partition, its RTL and its layout are unchanged (its final DEF repeats release 1.0's, md5 `ebfdafb8...`, in runs r27 and r30). The top's RTL holds `STATUS` bit 5 and splits the register file into a unit per channel, and its layout has spare cells and a wiring rule on the channel clock trunks. Run r30 rebuilt both levels from the committed files and signed off each with `--record`: `SIGNOFF PASS acq_channel: 30 passed` and `SIGNOFF PASS acq_top: 31 passed` (not applicable: frozen, rebuilt and record, which `--record` writes, and levels at the partition), with `lock`, `goals` (die area 8,697,508 um2 against 8,700,000) and `faults`. Every figure in this table comes from run r30 unless another run is named.
-
-| 1.2 top against 1.1 | Release 1.1 (r24) | 1.2 (r30) |
+| 1.2 top against 1.1 | Release 1.1 (r24) | Release 1.2 (r31) |
 |---|---|---|
 | Die area (goal at most 8,700,000 um2, limit 9,600,000) | 9,590,556 um2 (5,136 x 1,867.32 um) | 8,697,508 um2 (5,136 x 1,693.44 um) |
 | North band height | 361.8 um | 187.9 um (185 um set; run r26 derives it) |
 | Band utilization at placement | about 16% | 25.5% (run r26) |
-| Cell area (`signoff`) | 302,041 um2 | 306,210 um2 |
-| Wire length (`signoff`) | 1,895,210 um | 2,530,800 um |
+| Cell area (`signoff`) | 302,041 um2 | 306,209 um2 |
+| Wire length (`signoff`) | 1,895,210 um | 2,530,790 um |
 | Power, workload run, typical corner | 160.06 mW | 158.74 mW |
 | Setup, slow corner, through the partition's views | +1.055 ns | +0.099 ns (the APB read loop, `apb_paddr[2]` to `apb_prdata[9]`) |
 | Hold, fast corner, through the partition's views | +0.065 ns | +0.058 ns |
-| Static IR drop, top | 0.58% | 0.50% on VDD, 0.11% on VSS (limit 1.0%) |
-| Mutants, default draw | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Coverage, lines and branches | 99.0%, 98.7% | 99.0%, 98.7% |
+| Flat setup and hold, func | +0.602 ns setup (slow), +0.226 / +0.062 ns hold | +0.099 ns setup (slow), +0.202 / +0.054 ns hold (slow / fast) |
+| `ch_clk` insertion at most, slow / fast | 2.951 / 1.369 ns | 3.083 / 1.419 ns |
+| Channels' mean insertions within | 0.040 ns | 0.135 ns (slow), 0.055 ns (fast) |
+| `disp_clk` insertion, skew (slow) | 1.021 ns, 0.053 ns | 1.559 ns, 0.100 ns |
+| `apb_clk` skew (slow) | 0.168 ns | 0.360 ns |
+| `ch_clk` skew (slow) | 0.508 to 0.527 ns | 0.508 ns in each channel |
+| Static IR drop, top | 0.58% | 0.50% on VDD, 0.11% on VSS |
 | Logic cells of the top (`signoff` size) | 9,939 | 10,402 |
 
-The own checks of `make signoff` (flat timing, insertion and skew, the floorplan, scan shift, clock stop and reset release) were last run on the layout of run r29, whose top differs from this one only by the patch stage, and all passed there (`runs/r29-top-1.2-patch.rst`); on this layout they run in the release run.
+### Release 1.2
+
+Every figure in this table comes from the release run r31 unless another run is named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sample rate per channel | at least 940 MS/s | 940.1 MS/s (`bench_channel_msps`) | r31, `workload` run |
+| Stop acknowledge, four channels together | at most 32 `ch_clk` cycles | 23 cycles | r31, `stop_all` run |
+| Sample port to bin write | at most 9 cycles | 6 cycles | r31, `tests/latency.sh` |
+| Stop and restart, each channel 10 times | zero tile mismatches | the `restart` run passes at both levels, on RTL and on the routed netlists (`gatesim`) | r31 |
+| Clock stop at each partition's root gate | no gated edge while stopped, the gate open through the 8-cycle restart reset, other channels never stopped | 0 gated edges while stopped, 8 in the restart hold, no missed period elsewhere, on RTL and on the routed netlists | r31, `tests/clock_stop.sh` |
+| Reset release of each synchronizer | third edge (the controller second), the pin in test mode | PASS on RTL and netlists | r31, `tests/reset_release.sh` |
+| Drop counter saturation | holds at 0xFFFF_FFFF and clears | 454 saturated cycles, 0 errors in 1,436 checks | r31, `tests/split_counter.sh` |
+| `STATUS` bit 5 | armed and running | PASS, and the test fails on its fault | r31, `tests/status_armed.sh` |
+| Partition cells | about 15,000 (limit 30,000) | 15,916 logic cells | r31 (`signoff` size) |
+| Top cells | about 15,000 (limit 30,000) | 10,402 logic cells | r31 (`signoff` size) |
+| Outline | partition at most 1,860,000 um2, top at most 9,600,000 um2 (goal 8,700,000) | 1,851,613 um2 and 8,697,508 um2 (5,136 x 1,693.44 um); `goals` passes | r31 |
+| Plain channels between partitions | at most 30 um | 30 um, no logic cell in them; band 187.9 um; every group in its stretch | r31, `scripts/check_top_floorplan.tcl` |
+| Partition setup and hold, both corners, both modes | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r31 |
+| Top setup and hold through the partition's views | no negative slack | setup +0.099 ns (slow), hold +0.058 ns (fast) | r31 |
+| Flat setup and hold across the hierarchy, both modes and corners | no negative slack | func: setup +0.099 ns (slow), hold +0.202 ns (slow) and +0.054 ns (fast); shift: setup +0.539 ns (slow); across partition boundaries setup +0.278 ns (slow) | r31, `scripts/flat_timing.tcl` |
+| Top recovery and removal, both modes | no negative slack | recovery +3.556 ns (slow) and +6.540 ns (fast) in `func`, +1.082 and +5.536 ns in `shift`; removal +1.285 ns (slow) and +0.457 ns (fast) | r31, `signoff` slack |
+| Flat recovery and removal | no negative slack | recovery +0.959 ns (slow) and +5.534 ns (fast) in `func`, +0.539 and +5.488 ns in `shift`; removal +1.285 ns (slow) and +0.457 ns (fast) in `func`, none timed in `shift` | r31, `scripts/flat_timing.tcl` |
+| `ch_clk` insertion from the block pin | at most 4.6 ns | 3.083 ns at most (slow), 1.419 ns at most (fast) | r31, `scripts/clock_report.tcl` |
+| Four channels' insertion match | within 0.3 ns | 0.135 ns (slow), 0.055 ns (fast) | r31 |
+| `disp_clk` insertion | at most 2.7 ns | 1.559 ns (slow) | r31 |
+| Skew in any domain | at most 0.6 ns | `ch_clk0` to `ch_clk3` 0.508 each, `disp_clk` 0.100, `apb_clk` 0.360 ns (slow) | r31 |
+| Static IR drop | 2.0% partition, 1.0% top, 3% together | partition 0.09% (VDD) and 0.16% (VSS), top 0.50% (VDD) and 0.11% (VSS), 0.58% and 0.27% together | r31 |
+| DRC, LVS, antennas at both levels | clean | clean (main rules at the release); every extra DRC set and the strict antenna check clean on the same layout | r31, r30 |
+| Mutants, default draw | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | r31 |
+| Mutants, seeds 2 and 3, top | 85% of 30, 70% of 20 in control | seed 2: 26 of 30, 18 of 20; seed 3: **23** of 30, 18 of 20 | r28 |
+| Coverage | 90% of lines and branches | lines 98.7% (partition), 99.0% (top); branches 98.7% at both | r31 |
+| Scan chains | every chain shifts | top chains 0 to 7 of 1,547 and 1,548 flops, 8 of 736, 9 of 157 | r31, `tests/scan_shift.sh` |
 
 ### Open items of release 1.2
 
-- The release run has not been made, so `--release` has not been checked on 1.2, and the project's own checks have not been run on run r30's layout.
-- The APB read loop is the top's worst path and has +0.099 ns at sign-off (run r30). The patch routes every net again, because the detailed router stops reading back its own jogs at the partition pins (`DRT-1010`), and each such reroute has moved the loop by 0.3 to 0.75 ns (runs r29 and r30): the loop's margin is what one deterministic reroute leaves, not a designed one. The path has gates of size 1 and 2 driving wires of up to 0.22 pF across the band; repeaters on the band's long nets are the next step.
+- The APB read loop is the top's worst path and has +0.099 ns at sign-off (runs r30 and r31). The patch routes every net again, because the detailed router stops reading back its own jogs at the partition pins (`DRT-1010`), and each such reroute has moved the loop by 0.3 to 0.75 ns (runs r29 and r30): the loop's margin is what one deterministic reroute leaves, not a designed one. The path has gates of size 1 and 2 driving wires of up to 0.22 pF across the band; repeaters on the band's long nets are the next step.
 - `scripts/apb_loop.tcl` read the loop about 2.7 ns too well after placement up to run r29, because the constraints left out the tree's insertion at the inputs there; its figures at global routing, detailed routing and the final stage in runs r27 and r29 are wrong by that much (run r30). It is mended.
-- The extra DRC rule sets (0 markers in 862 rules) and the strict antenna check (0 markers; run r29's top had 10 on one pin's net) ran once on run r30's GDS, outside `make signoff` (run r30).
+- The extra DRC rule sets (0 markers in 862 rules) and the strict antenna check (0 markers; run r29's top had 10 on one pin's net) ran once on run r30's GDS, which the release run r31 repeats (same final DEF, md5 `724db71a...`), outside `make signoff`.
 - The top's mutant draw with seed 3 catches 23 of 30 on the locked bench and 24 of 30 with the bench cases of `tests/bench/register_cases.patch`, under the bar of 26; its survivors can't be seen at the ports (run r28). The default draw and seed 2 pass. The patch, which also lengthens one wait in the `triggers` run, waits to be reviewed and folded into the locked bench; until then the draws count only the locked bench.
 - The channel clock trunks carry a double-width, double-spacing rule, but stay on Metal2 and Metal3: the router has no layer range for single nets, and extraction gives the wider Metal2 the same resistance, so the rule changed the trunks' delay by no more than 0.03 ns (the plan, section Clock trees; measured on the 1.1 layout).
 - The bench's CPU time over its twelve runs is 40 to 43 s when the machine is loaded (note only).
+- The flow's resizer counts antenna diodes as fanout, so its own reports list about ten pins over the fanout limit of 8 after the patch's antenna rounds (among them the clock ports `ch_clk1` to `ch_clk3`); `signoff` counts diodes as capacitance only, and its `electrical` check passes (run r30).
 
 ### Release 1.1
 
@@ -80,7 +114,7 @@ Every figure in this table comes from run r24 unless another run is named.
 | Coverage | 90% of lines and branches | lines 98.7% (partition), 99.0% (top and patched top), branches 98.7% at all three | r24 |
 | Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r24, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1) and `runs/r24-release-1.1.rst` (1.1), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, the second patch and sign-off in `runs/r29-top-1.2-patch.rst`, and the rebuild with the two-pass patch and the recorded sign-off of both levels in `runs/r30-top-1.2-two-pass-patch.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1), `runs/r24-release-1.1.rst` (1.1) and `runs/r31-release-1.2.rst` (1.2), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, the second patch and sign-off in `runs/r29-top-1.2-patch.rst`, the rebuild with the two-pass patch, the recorded sign-off of both levels, the extra DRC rule sets and the strict antenna check in `runs/r30-top-1.2-two-pass-patch.rst`, and the release run in `runs/r31-release-1.2.rst`.
 
 ### Open items of release 1.1
 
