@@ -519,7 +519,7 @@ module acq_tb;
     k = -1;
     offset = -1;
     if (address < 12'h100) begin
-      if (address == ADDR_ID || address == ADDR_STATUS) return write ? -1 : 0;
+      if (address == ADDR_ID || address == ADDR_STATUS) return 0;
       if (address == ADDR_TRIG_OUT) return 0;
       return 1;
     end
@@ -528,8 +528,8 @@ module acq_tb;
     offset = int'((address - 12'h100) % 12'h40);
     case (offset)
       OFFSET_RUN, OFFSET_TRIGGER, OFFSET_TIMEBASE, OFFSET_TILE, OFFSET_MASK_ADDR: return 0;
-      OFFSET_COMMIT, OFFSET_MASK_DATA: return write ? 2 : -1;
-      OFFSET_DROPS, OFFSET_LOST_PACKETS: return write ? -1 : 2;
+      OFFSET_COMMIT, OFFSET_MASK_DATA: return write ? 2 : 0;
+      OFFSET_DROPS, OFFSET_LOST_PACKETS: return write ? 0 : 2;
       default: return 1;
     endcase
   endfunction
@@ -638,7 +638,9 @@ module acq_tb;
           ADDR_ID: expected = 32'hAC51_0408;
           ADDR_STATUS: begin
             check_value = 0;
-            for (int channel = 0; channel < 4; channel++) armed_models[channel].note_read(rdata[8*channel +: 8]);
+            if (!write) begin
+              for (int channel = 0; channel < 4; channel++) armed_models[channel].note_read(rdata[8*channel +: 8]);
+            end
           end
           default: begin
             if (write) reg_trig_out = strobe_merge(reg_trig_out, wdata, strobe, 32'h7);
@@ -663,6 +665,9 @@ module acq_tb;
             if (write) reg_tile[k] = strobe_merge(reg_tile[k], wdata, strobe, 32'h3_FFFF);
             expected = reg_tile[k];
           end
+
+          // Reads of write-only and writes of read-only registers: no effect, no bridge access
+          OFFSET_COMMIT, OFFSET_MASK_DATA, OFFSET_DROPS, OFFSET_LOST_PACKETS: expected = 0;
           default: begin
             if (write) reg_mask_addr[k] = strobe_merge(reg_mask_addr[k], wdata, strobe, 32'h7F);
             expected = reg_mask_addr[k];
@@ -1035,6 +1040,35 @@ module acq_tb;
     $display("[%0t] register reset values checked", $time);
   endtask
 
+  // Read the write-only registers and write the read-only ones; each completes at once with OKAY
+  task automatic exercise_unwritable(int k);
+    logic [31:0] data;
+    bit error;
+    $display("[%0t] registers: write-only reads and read-only writes on ch%0d", $time, k);
+
+    // Read COMMIT and MASK_DATA
+    reg_check(channel_address(k, OFFSET_COMMIT));
+    reg_check(channel_address(k, OFFSET_MASK_DATA));
+
+    // Write DROPS, LOST_PACKETS, ID and STATUS
+    reg_write(channel_address(k, OFFSET_DROPS), 32'hFFFF_FFFF);
+    reg_write(channel_address(k, OFFSET_LOST_PACKETS), 32'hFFFF_FFFF, 4'b0011);
+    reg_write(ADDR_ID, 32'h0000_0000);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+
+    // Check that nothing moved
+    reg_check(ADDR_ID);
+    reg_check(ADDR_TRIG_OUT);
+    reg_check(channel_address(k, OFFSET_RUN));
+    reg_check(channel_address(k, OFFSET_TRIGGER));
+    reg_check(channel_address(k, OFFSET_TIMEBASE));
+    reg_check(channel_address(k, OFFSET_TILE));
+    reg_check(channel_address(k, OFFSET_MASK_ADDR));
+
+    // Read DROPS through the bridge, which the writes must have left alone
+    bridge_read(k, OFFSET_DROPS, data, error);
+  endtask
+
   // Register fields and strobes on one channel, restored afterwards
   task automatic exercise_fields(int k);
     logic [31:0] saved_trigger;
@@ -1053,6 +1087,8 @@ module acq_tb;
     reg_check(channel_address(k, OFFSET_TILE));
     reg_write(channel_address(k, OFFSET_TILE), 32'h5555_AAAA);
     reg_check(channel_address(k, OFFSET_TILE));
+    reg_write(channel_address(k, OFFSET_TILE), 32'h0000_3300, 4'b0010);
+    reg_check(channel_address(k, OFFSET_TILE));
     reg_write(channel_address(k, OFFSET_MASK_ADDR), 32'hFFFF_FF85, 4'b1110);
     reg_check(channel_address(k, OFFSET_MASK_ADDR));
     reg_write(channel_address(k, OFFSET_MASK_ADDR), 32'hFFFF_FFC5);
@@ -1066,6 +1102,7 @@ module acq_tb;
     reg_write(channel_address(k, OFFSET_TRIGGER), saved_trigger);
     reg_write(channel_address(k, OFFSET_TIMEBASE), saved_timebase);
     reg_write(channel_address(k, OFFSET_TILE), saved_tile);
+    exercise_unwritable(k);
   endtask
 
   // ------------------------------------------------------------------
@@ -1249,6 +1286,14 @@ module acq_tb;
     gen_events[0] = 0;
     load_mask(0, 1);
     reg_check(channel_address(0, OFFSET_MASK_ADDR));
+
+    // Rewrite columns 10 to 12 of half 1 with partial strobes. MASK_DATA takes bits 15:0 of
+    // pwdata whatever the strobes, so the bytes left unstrobed here are still the new limits.
+    reg_write(channel_address(0, OFFSET_MASK_ADDR), 32'd10);
+    reg_write(channel_address(0, OFFSET_MASK_DATA), 32'h0000_FF00);
+    reg_write(channel_address(0, OFFSET_MASK_DATA), 32'h0000_0080, 4'b0001);
+    reg_write(channel_address(0, OFFSET_MASK_DATA), 32'h0000_C000, 4'b0010);
+    reg_check(channel_address(0, OFFSET_MASK_ADDR));
     cfg.mask_enable = 1;
     cfg.mask_half = 1;
     commit_config(0, cfg);
@@ -1283,6 +1328,28 @@ module acq_tb;
     start_channel(0);
     wait_status(0, 8'h18, 8'h00, "half 0 after restart");
     wait_tiles(0, 6, 100000);
+
+    // Restart ch3 with half 1 committed, reading STATUS from the RUN write on. The partition shows
+    // half 0 while it is held in reset, for only a few apb_clk cycles, and that is no pending swap.
+    stop_channel(3);
+    boards[3].note_restart(logs[3].size(), committed[3]);
+    bridge_expect[3] = BRIDGE_EITHER;
+    reg_write(channel_address(3, OFFSET_RUN), 32'h1);
+    for (int i = 0; i < 12; i++) begin
+      read_status_byte(3, status);
+      if (status[4] !== 1'b0) fail($sformatf("ch3 STATUS %h shows a pending swap during its restart", status));
+    end
+
+    // Check that the bridge opened and takes a mask write
+    wait_status(3, 8'h03, 8'h01, "running");
+    repeat (4) @(posedge apb_clk);
+    bridge_expect[3] = BRIDGE_OPEN;
+    reg_write(channel_address(3, OFFSET_MASK_DATA), 32'h0000_FF00);
+    wait_status(3, 8'h18, 8'h08, "half 1 after restart");
+    $display("[%0t] mask: ch3 restarted on half 1 with no swap pending", $time);
+
+    // Repeat the unwritable accesses with every bridge open
+    for (int k = 0; k < 4; k++) exercise_unwritable(k);
 
     // Fails only with the test enabled
     cfg.mask_enable = 0;
@@ -1710,6 +1777,7 @@ module acq_tb;
   task automatic trigger_part(int leader, bit [3:0] listeners, bit [3:0] followers);
     int part_sweeps [4];
     realtime enabled_at;
+    realtime disabled_at;
     $display("[%0t] triggers: ch%0d leads, external %b, followers %b", $time, leader, listeners, followers);
     trig_out_rises.delete();
     for (int k = 0; k < 4; k++) part_sweeps[k] = boards[k].sweeps_checked;
@@ -1728,8 +1796,12 @@ module acq_tb;
     end
     wait_tiles(leader, boards[leader].tiles_checked + 2, 200000);
     reg_write(ADDR_TRIG_OUT, 32'h0);
-    #2000;
-    check_trig_out(leader, enabled_at, $realtime - 2000);
+    disabled_at = $realtime;
+
+    // Wait for the packet of the last sweep, since a rise just before the disable is matched only
+    // once its sweep has reached the stream
+    #6000;
+    check_trig_out(leader, enabled_at, disabled_at);
     for (int k = 0; k < 4; k++) begin
       if (followers[k]) check_channel_routed(k, leader);
       if ((listeners[k] || followers[k] || k == leader) && boards[k].sweeps_checked < part_sweeps[k] + 2) fail($sformatf("ch%0d swept fewer than twice with ch%0d leading", k, leader));
@@ -1739,6 +1811,7 @@ module acq_tb;
   task automatic test_triggers();
     int cycles;
     realtime enabled_at;
+    realtime disabled_at;
     $display("[%0t] triggers: external, channel and trigger output", $time);
     bring_up_channel(0, make_config(70, 110, 1, SOURCE_OWN, 0, 1, 0, 0, 0), BODY_NORMAL, 300);
     bring_up_channel(1, make_config(64, 192, 0, SOURCE_EXTERNAL, 0, 1, 0, 0, 0), BODY_NORMAL, 1000000);
@@ -1780,8 +1853,12 @@ module acq_tb;
     ch_slow_half[1] = 0.0;
     wait_tiles(0, 6, 200000);
     reg_write(ADDR_TRIG_OUT, 32'h0);
-    #2000;
-    check_trig_out(0, enabled_at, $realtime - 2000);
+    disabled_at = $realtime;
+
+    // Wait for the packet of the last sweep, since a rise just before the disable is matched only
+    // once its sweep has reached the stream
+    #6000;
+    check_trig_out(0, enabled_at, disabled_at);
     check_channel_routed(3, 0);
     if (boards[3].sweeps_checked < 2) fail("ch3 followed ch0 fewer than twice");
     if (boards[1].sweeps_checked == 0 || boards[2].sweeps_checked == 0 || boards[3].sweeps_checked == 0) fail("a routed channel never swept");
