@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-split-counter test-latency pictures signoff
+.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-split-counter test-latency test-def-wire-diff pictures signoff
 
 # Run the checks that every landing must pass, each stage counted
 ci:
@@ -25,6 +25,9 @@ test-split-counter:
 
 test-latency:
 	sh tests/latency.sh
+
+test-def-wire-diff:
+	bash tests/def_wire_diff.sh
 
 # Draw the committed layout pictures
 pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def $(BUILD)/acq_top/final.def

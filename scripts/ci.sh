@@ -30,6 +30,7 @@ stage test-x-after-reset
 stage test-split-counter
 stage test-latency
 stage test-status-armed
+stage test-def-wire-diff
 
 [ -n "$failures" ] && echo "ci: failed stages:$failures"
 echo "ci: $passed passed, $failed failed"

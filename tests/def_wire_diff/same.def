@@ -1,0 +1,57 @@
+# Same wiring as base.def written another way: explicit coordinates for '*', NEW statements in
+# another order, connections reordered, spacing and line breaks changed
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 48000 30240 ) ;
+COMPONENTS 4 ;
+    - u_a sg13g2_inv_1 + PLACED ( 4800 3780 ) N ;
+    - u_b sg13g2_inv_1 + PLACED ( 14400 3780 ) N ;
+    - u_c sg13g2_nand2_1 + PLACED ( 24000 7560 ) FS ;
+    - u_d sg13g2_buf_1 + PLACED ( 33600 7560 ) FS ;
+END COMPONENTS
+PINS 1 ;
+    - din + NET din + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 -150 ) ( 150 150 )
+        + PLACED ( 0 5040 ) N ;
+END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED Metal1 480 + SHAPE FOLLOWPIN ( 2400 7560 ) ( 45600 7560 ) ;
+END SPECIALNETS
+NETS 4 ;
+    - clk ( u_d A ) ( u_c Y ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_0
+      + ROUTED Metal2 ( 26400 10080 ) Via2_YX
+      NEW Metal1 TAPER ( 34560 11340 ) Via1_XY
+      NEW Metal2 TAPER ( 34560 10080 ) ( 34560 11340 )
+      NEW Metal2 ( 34560 10080 ) Via2_YX
+      NEW Metal3 ( 26400 10080 ) ( 34560 10080 ) ;
+    - din ( u_a A ) ( PIN din )
+      + USE SIGNAL
+      + ROUTED Metal1 ( 5280 6300 ) Via1_YY
+      NEW   Metal2 ( 5280 5040 ) Via2_YX
+      NEW Metal3 ( 0 5040 ) ( 5280 5040 )
+      NEW Metal2 ( 5280 5040 ) ( 5280 6300 ) ;
+    - n1 ( u_b A ) ( u_a Y ) + USE SIGNAL
+      + ROUTED Metal2 ( 15360 6300 ) RECT ( -100 -570 100 0 )
+      NEW Metal1 ( 15360 6300 ) Via1_YY
+      NEW Metal1 ( 6240 6300 ) Via1_YY
+      NEW Metal2 ( 15360 8400 ) Via2_YX
+      NEW Metal2 ( 6240 8400 ) Via2_YX
+      NEW Metal2 ( 15360 8400 ) ( 15360 6300 )
+      NEW Metal3 ( 6240 8400 ) ( 15360 8400 )
+      NEW Metal2 ( 6240 6300 ) ( 6240 8400 ) ;
+    - n2 ( u_c B ) ( u_b Y ) ( u_c A ) + USE SIGNAL
+      + ROUTED Metal1 ( 25440 9240 ) Via1_XY
+      NEW Metal1 ( 24960 9240 ) Via1_XY
+      NEW Metal1 ( 16320 6300 ) Via1_YY
+      NEW Metal2 ( 24960 9240 ) Via2_YX
+      NEW Metal2 ( 16320 9240 ) Via2_YX
+      NEW Metal2 ( 24960 9240 ) ( 25440 9240 )
+      NEW Metal3 ( 16320 9240 200 ) ( 24960 9240 200 )
+      NEW Metal2 ( 16320 6300 ) ( 16320 9240 ) ;
+END NETS
+END DESIGN
