@@ -38,7 +38,7 @@ Samples of channel K enter partition K on its south edge and are registered at t
 
 Configuration lives in the apb domain and reaches each channel through its bridge, so it survives a channel restart. ``apb_regs`` holds the APB slave, the global registers (``ID``, ``STATUS``, ``TRIG_OUT``) and the address decode. Each channel's own registers (staged, committed, ``RUN`` and ``MASK_ADDR``) are in a ``channel_regs`` unit, which is placed with that channel's bridge above its partition.
 
-``apb_regs`` decodes each access once and drives one request bus to the four units: channel select, word offset, ``pwdata``, ``pstrb``, the write strobe, the bridge start and the bridge operation (46 bits). Each unit adds its read value, or its bridge's snapshot, to a 32-bit read return that passes through the units from channel 3 to channel 0 and back to ``apb_regs``. Neither the request nor the return is registered, so a channel register still answers in the cycle after the setup phase, with no wait state. The loop from ``apb_paddr`` through channel 3's unit and back to the ``prdata`` flops has 20 - 9 - 0.6 = 10.4 ns at the slow corner, less the flop's setup time. ``scripts/apb_loop.tcl`` reports its slack on any stage of the top.
+``apb_regs`` decodes each access once and drives one request bus to the four units: channel select, word offset, ``pwdata``, ``pstrb``, the write strobe, the bridge start and the bridge operation (46 bits). Each unit adds its read value, or its bridge's snapshot, to a 32-bit read return that passes through the units from channel 3 to channel 0 and back to ``apb_regs``. Neither the request nor the return is registered, so a channel register still answers in the cycle after the setup phase, with no wait state. The loop from the APB inputs through channel 3's unit and back is budgeted under Timing below.
 
 Clocks and resets
 -----------------
@@ -266,6 +266,49 @@ The bank read is the tightest path of the partition. The access time from ``A_CL
 
 The SRAM's address, data and mask inputs need about 0.4 ns of hold at the fast corner (about 1 ns at the slow one). Hold buffers are budgeted on every bank's address, data and bit-mask pins.
 
+APB read loop
+~~~~~~~~~~~~~
+
+The APB loop is every path from an ``apb_p*`` input through a register unit or bridge: to the ``prdata`` flops, to the ``apb_pready`` and ``apb_pslverr`` flops, and to the units' and bridges' own flops. Its budget at the slow corner is the 20 ns period less the 9 ns input delay, the 0.6 ns uncertainty, the capture flop's setup time (0.35 ns for ``sg13g2_sdfrbpq_1``) and the clock term of the built tree. The input delay counts from the ``apb_clk`` register nearest the mean arrival, about 2.7 ns into the tree and taken late, while the capture flop's clock is taken early, so the term is about 0.2 to 0.5 ns. The loop therefore has about 9.8 to 10.1 ns (9.74 ns to ``apb_prdata[9]`` in run r31). At placement the clocks are ideal and the term is absent, so the same wires read up to 0.45 ns better there than after the tree.
+
+The loop runs from the west edge to channel 3's unit and back, about 8 to 10 mm of wire, mostly east-west on Metal3 and Metal5 (Metal4 is vertical). Those wires are repeated with one buffer type at a fixed spacing. ``scripts/repeater_spacing.py`` measures each layer on the extraction of a routed top (nets of 200 um or more that run 80% on one layer, median of resistance and capacitance over length) and finds the spacing with the least delay per mm at the slow corner (capacitance x1.12, 5% late derate), from the buffer's Liberty tables with an Elmore wire.
+
+.. list-table:: Repeated wires at the slow corner (run r31's extraction)
+   :header-rows: 1
+
+   * - Layer
+     - Extracted R and C
+     - Buffer
+     - Best spacing
+     - Delay
+     - Spacing within 10%
+   * - Metal3
+     - 1.112 ohm/um, 0.187 fF/um
+     - ``sg13g2_buf_4``
+     - 1,050 um
+     - 651 ps/mm
+     - up to 2,025 um
+   * - Metal3
+     - 1.112 ohm/um, 0.187 fF/um
+     - ``sg13g2_buf_8``
+     - 775 um
+     - 488 ps/mm
+     - up to 1,550 um
+   * - Metal5
+     - 0.878 ohm/um, 0.211 fF/um
+     - ``sg13g2_buf_4``
+     - 1,125 um
+     - 666 ps/mm
+     - up to 2,300 um
+   * - Metal5
+     - 0.878 ohm/um, 0.211 fF/um
+     - ``sg13g2_buf_8``
+     - 875 um
+     - 486 ps/mm
+     - up to 1,750 um
+
+The top uses ``sg13g2_buf_8`` every 800 um, which costs 488 ps/mm on either layer with a slew of 0.23 ns. At that rate the loop's wire takes 4 to 5 ns and its logic about 2 ns, so about 3 ns of the budget remains. The placement stage makes the repeated wires with ``repair_design -max_wire_length 800`` while every other buffer is barred, and then repairs setup with 2 ns in hand, which sizes the loop's gates for the wires they drive. The targets are at least 1.5 ns of slack at placement and 1.0 ns at global routing and at sign-off for each endpoint group, and 0.5 ns for every other path that starts or ends at a top register. ``scripts/apb_loop.tcl`` reports each group stage by stage.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -332,11 +375,11 @@ where ``A`` is the standard-cell area of the first synthesis. The first cut, bef
 Top
 ~~~
 
-The four partitions sit side by side, all R0, in a row 20 um above the south edge, with plain 30 um channels between them and a 30 um margin west of partition 0. The width is
+The four partitions sit side by side, all R0, in a row 20.16 um above the south edge, with plain 29.76 um channels between them and a 30.72 um margin west of partition 0. The width is
 
-   4 x partition width + 4 x 30 um,
+   4 x partition width + 30.72 um + 3 x 29.76 um,
 
-which was 4 x 1,440 + 120 = 5,880 um for the first cut. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic. Each channel's group (controller, reset synchronizer, bridge, register unit, tile FIFO, armed flop and trigger link) sits above its own partition, the APB slave and the trigger router at the west end, and the stream arbiter at the north centre under the ``axis_*`` pins. The flow finds each group's cells by name and then by their nets, and gives each group a region over its stretch of the band for global placement. The top routes signals up to TopMetal2.
+which is 4 x 1,252.8 + 120 = 5,131.2 um. These figures put every partition's origin on the top's 0.48 um vertical and 0.42 um horizontal tracks, so the partitions' Metal4 pins lie on the top's tracks. Release 1.2 had 30 um channels and a 30 um margin, a pitch of 2,672.5 vertical tracks, so two of the four partitions sat half a track off the grid. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic. Each channel's group (controller, reset synchronizer, bridge, register unit, tile FIFO, armed flop and trigger link) sits above its own partition, the APB slave and the trigger router at the west end, and the stream arbiter at the north centre under the ``axis_*`` pins. The flow finds each group's cells by name and then by their nets, and gives each group a region over its stretch of the band for global placement. The top routes signals up to TopMetal2.
 
 The band's height follows from its horizontal wiring rather than from its cells. At the arbiter, the bits that run along the band between groups are:
 
@@ -388,7 +431,7 @@ The drops of the two levels add, because a partition's current flows through the
 Clock trees
 ~~~~~~~~~~~
 
-``ch_clkK`` enters the south edge among channel K's sample pins and drives two branches from the south strip. A root buffer below partition K's ``ch_clk`` pin drives that pin alone. A trunk of buffers, placed by the flow every 400 um up the channel west of partition K, carries the clock to the north band, where it forks along the band to the centroid of channel K's top registers, which all sit over partition K, so one group up to 1.3 mm wide takes them. A band buffer there roots a tree of that group only. The tree builder is given the band nets, ``disp_clk`` and ``apb_clk`` alone, so it neither buffers the trunks again nor builds a tree under the partition pins. The trunk wires, from each ``ch_clkK`` pin along the strip and up the channel, carry a wiring rule of twice the width and twice the spacing on Metal2 to Metal5, and twice the spacing on TopMetal1 and TopMetal2 (``flow/acq_top/trunk_rule.tcl``). From the trunk's RC, TopMetal1 up the channel and TopMetal2 along the strip would be the best layers (about 0.2 ps of wire delay per 400 um segment against 13 ps on Metal2), but the router takes no layer range for single nets, and a layer range for every clock net kept global routing from converging. The router honours the rule, and the trunks stay on Metal2 in the channels and Metal3 in the strip. Extraction reads the doubled Metal2 width at the same resistance as the single one, so the rule changed the trunks' extracted delay by no more than 0.03 ns (0.865 to 0.880 ns from the pin to the last trunk buffer of channel 0, on the 1.1 layout with and without the rule). The root gate of the partition sits at its south pin, and the channel controller is clocked before the gate. The 30 um margin west of partition 0 gives channel 0 a trunk like the other three.
+``ch_clkK`` enters the south edge among channel K's sample pins and drives two branches from the south strip. A root buffer below partition K's ``ch_clk`` pin drives that pin alone. A trunk of buffers, placed by the flow every 400 um up the channel west of partition K, carries the clock to the north band, where it forks along the band to the centroid of channel K's top registers, which all sit over partition K, so one group up to 1.3 mm wide takes them. A band buffer there roots a tree of that group only. The tree builder is given the band nets, ``disp_clk`` and ``apb_clk`` alone, so it neither buffers the trunks again nor builds a tree under the partition pins. The trunk wires, from each ``ch_clkK`` pin along the strip and up the channel, carry a wiring rule of twice the width and twice the spacing on Metal2 to Metal5, and twice the spacing on TopMetal1 and TopMetal2 (``flow/acq_top/trunk_rule.tcl``). From the trunk's RC, TopMetal1 up the channel and TopMetal2 along the strip would be the best layers (about 0.2 ps of wire delay per 400 um segment against 13 ps on Metal2), but the router takes no layer range for single nets, and a layer range for every clock net kept global routing from converging. The router honours the rule, and the trunks stay on Metal2 in the channels and Metal3 in the strip. Extraction reads the doubled Metal2 width at the same resistance as the single one, so the rule changed the trunks' extracted delay by no more than 0.03 ns (0.865 to 0.880 ns from the pin to the last trunk buffer of channel 0, on the 1.1 layout with and without the rule). The root gate of the partition sits at its south pin, and the channel controller is clocked before the gate. The 30.72 um margin west of partition 0 gives channel 0 a trunk like the other three.
 
 The partition's flops and channel K's flops in the band exchange synchronous signals (readout, configuration, stop and idle), so the band branches are balanced against the partition's own insertion delay. The partition's tree is built when the partition is hardened, and the top sees it through the partition's timing view, which gives no arrivals inside the partition. The partition's flow therefore writes, beside each timing view, the lowest, mean and highest arrival at its register clock pins (SRAMs included). After the top's tree is built, delay buffers go in front of each early branch, the partition's or a band group's, until the middle of every group's arrivals and the partition pin's arrival plus the middle of the partition's own arrivals meet within half a delay buffer. The alignment is made again after global routing, on the global routes, from one delay buffer on every branch, and the estimates there take this top's layer resistance and capacitance from an extraction of its own routing, because the platform's values read the trunks' Metal2 and Metal3 two to four times too resistive. Once routed and extracted, the patch stage brings the branches within 40 ps of each other by resizing their delay cells, between ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd3_1``, which leaves every net as it was extracted, and then routes the block again. The whole channel then spreads no wider than the partition's own registers. This also sets the sample ports' budgets right: they count from the mean arrival of the top's own registers, which is then the partition's mean as well. The flat insertion-delay script measures each channel from the block pin through the hierarchy.
 

@@ -42,3 +42,4 @@ r29,e281087,both,second patch with setup repair and signoff of both levels,0.224
 r30,832e927,both,rebuild from empty; two-pass patch of the top; signoff --record of both levels,0.099,0.000,0.058,0,0,306209,acq_channel SIGNOFF PASS (30) DEF ebfdafb8; acq_top SIGNOFF PASS (31) DEF 724db71a; die 8697508 um2; a second-pass reroute gave -0.356 ns (dropped); an extracted write dropped 9954 min-area patches (fixed)
 r31,80951b5,both,release 1.2: clean clone and make -j2 signoff SIGNOFF_FLAGS=--release,0.099,0.000,0.058,0,0,306209,SIGNOFF PASS acq_channel (31) and acq_top (32) at the release bars; DEFs ebfdafb8 and 724db71a as r30; own checks pass; 5763 s
 r32,061b9d1,acq_top,APB loop and top paths of the 1.2 layout read stage by stage (no change),0.099,0.000,,,,,groups at place/grt/route/final: prdata 0.086/3.829/0.299/0.099; units 1.174/3.982/0.468/0.315; grt 3.5 ns better than extraction (r09 layer R); flat worst path through a partition +0.278 (8.5% inside u_ch0); DRT-1010 traced to extraction rewriting wires
+r33,bafb9c2,acq_top,1.3 repeated wires: three trials to the detailed route outside make,,,,0,0,,trial 3 loop groups place/grt/route: prdata 1.651/2.521/1.267; units 1.544/2.632/1.173; other groups >= 1.69 on the extraction; partitions on the track grid

@@ -55,9 +55,9 @@ puts [format "check_top_floorplan: %s, core %.2f x %.2f um, die %.2f x %.2f um" 
 
 # Find the four partitions
 set tolerance 0.5
-set row_height 20.0
+set row_height 20.16
 set channel_max 30.0
-set west_margin 30.0
+set west_margin 30.72
 set partitions {}
 foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -78,7 +78,23 @@ foreach partition $partitions {
   lassign $partition x0 name y0 x1 y1 orient
   result [expr {$orient eq "R0"}] "$name orientation $orient is R0"
   result [expr {abs($y0 - $core_y0 - $row_height) <= $tolerance}] \
-    [format "%s %.2f um above the south core edge (%.0f)" $name [expr {$y0 - $core_y0}] $row_height]
+    [format "%s %.2f um above the south core edge (%.2f)" $name [expr {$y0 - $core_y0}] $row_height]
+}
+
+# Keep each partition on the top's routing tracks
+# The partitions' Metal4 pins lie on their own 0.48 um tracks, so an origin off the top's tracks needs an
+# off-grid jog on every pin
+set track_pitches {0.48 0.42}
+foreach partition $partitions {
+  lassign $partition x0 name y0
+  set offsets {}
+  foreach value [list $x0 $y0] pitch $track_pitches {
+    set remainder [expr {fmod($value + 1e-6, $pitch)}]
+    lappend offsets [expr {min($remainder, $pitch - $remainder)}]
+  }
+  result [expr {[lindex $offsets 0] < 0.005 && [lindex $offsets 1] < 0.005}] \
+    [format "%s origin (%.2f, %.2f) um on the 0.48 x 0.42 um tracks (off by %.2f and %.2f um)" \
+      $name $x0 $y0 {*}$offsets]
 }
 
 # Measure the channels between neighbours
@@ -114,7 +130,7 @@ proc cells_in {x0 y0 x1 y1} {
 }
 set west_x0 [lindex $partitions 0 0]
 result [expr {abs($west_x0 - $core_x0 - $west_margin) <= $tolerance}] \
-  [format "margin west of u_ch0 %.2f um (%.0f)" [expr {$west_x0 - $core_x0}] $west_margin]
+  [format "margin west of u_ch0 %.2f um (%.2f)" [expr {$west_x0 - $core_x0}] $west_margin]
 set widths {}
 for {set index 1} {$index < 4} {incr index} {
   lassign [lindex $partitions [expr {$index - 1}]] - west_name - west_x1 west_y1

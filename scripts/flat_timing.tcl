@@ -198,6 +198,33 @@ foreach {check side} {recovery max removal min} {
   result [expr {$slack >= 0.0}] [format "%s %s %s worst slack %.3f ns, %s -> %s" $check $mode $corner $slack $from $to]
 }
 
+# Hold the top's own registers to their setup margin
+# Every path that starts or ends at a register outside the partitions keeps 0.5 ns at the slow corner, and
+# this is the only reading of the top paths that pass through a partition
+set top_setup_margin 0.5
+set top_registers {}
+foreach cell [all_registers] {
+  if {![string match u_ch* [get_full_name $cell]]} {
+    lappend top_registers $cell
+  }
+}
+if {![llength $top_registers]} { give_up "no register outside the partitions" }
+set top_worst {}
+foreach direction {from to} {
+  foreach path [find_timing_paths -path_delay max -$direction $top_registers -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    if {![llength $top_worst] || $slack < [lindex $top_worst 0]} {
+      set top_worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+if {![llength $top_worst]} { give_up "setup: no path at a top register in $mode at $corner" }
+lassign $top_worst slack from to
+result [expr {$corner ne "slow" || $slack >= $top_setup_margin}] \
+  [format "setup at top registers %s %s worst slack %.3f ns (margin %.1f ns at the slow corner), %s -> %s" \
+    $mode $corner $slack $top_setup_margin $from $to]
+
 # Report the worst paths across a partition boundary
 set boundary [get_pins u_ch*/*]
 foreach {check side} {setup max hold min} {

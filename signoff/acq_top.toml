@@ -57,6 +57,12 @@ says = "X_AFTER_RESET FAIL"
 figure = "die_area_um2"
 max = 8700000
 
+# Every top path keeps 0.5 ns of setup at the slow corner (the APB loop's own target of 1.0 ns is held by
+# scripts/apb_loop.tcl, and the top paths through a partition by scripts/flat_timing.tcl)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_ch*/scan_in*" = 0 }

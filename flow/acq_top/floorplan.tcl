@@ -20,7 +20,7 @@ if {[llength $partitions] != 4} {
 }
 
 # Set the partitions in a row above the south strip, west to east
-set x [expr {$core_x0 + $partition_gap}]
+set x [expr {$core_x0 + $partition_west_gap}]
 set y [expr {$core_y0 + $partition_row_y}]
 set partition_x {}
 foreach name $partitions {
@@ -39,8 +39,9 @@ cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 14.0
 # Keep logic out of the channels between partitions, which carry the clock trunks and feedthroughs
 for {set channel 0} {$channel < 4} {incr channel} {
   set x1 [lindex $partition_x $channel]
+  set gap [expr {$channel == 0 ? $partition_west_gap : $partition_gap}]
   set blockage [odb::dbBlockage_create $block_db \
-    [ord::microns_to_dbu [expr {$x1 - $partition_gap}]] [ord::microns_to_dbu [expr {$core_y0 + $partition_row_y}]] \
+    [ord::microns_to_dbu [expr {$x1 - $gap}]] [ord::microns_to_dbu [expr {$core_y0 + $partition_row_y}]] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $band_y]]
   $blockage setSoft
 }

@@ -8,8 +8,11 @@ set clock_period_ps 8510
 set blackboxes {acq_channel}
 
 # Floorplan
-# The partitions sit in a row 20 um above the south edge, with 30 um west of partition 0 and 30 um between
-# neighbours, so the core is 30 + 4 x (partition width + 30) - 30 um wide, rounded up to ten sites. The north
+# The partitions sit in a row 20.16 um above the south edge, with 30.72 um west of partition 0 and 29.76 um
+# between neighbours, so the core is 30.72 + 4 x partition width + 3 x 29.76 um wide, rounded up to ten
+# sites. These values put every partition's origin on the top's 0.48 um vertical and 0.42 um horizontal
+# tracks. With 30 um channels the pitch was 2,672.5 vertical tracks, so partitions 0 and 2 sat half a track
+# off the grid, and all four sat 0.26 um off the horizontal tracks (release 1.2). The north
 # band's height is set by its horizontal wiring rather than by its cells. Each channel's registers, bridge,
 # control and tile FIFO sit over their own partition, and what still crosses the band is the request bus and
 # read return between the APB registers at the west end and the channels, the FIFO words to the arbiter at
@@ -18,8 +21,9 @@ set blackboxes {acq_channel}
 # TopMetal2 is open. A 185 um setting (187.9 um once the core is rounded to rows) routes globally without
 # overflow and keeps the die under 8,700,000 um2.
 set partition_master acq_channel
-set partition_gap 30.0
-set partition_row_y 20.0
+set partition_gap 29.76
+set partition_west_gap 30.72
+set partition_row_y 20.16
 set band_utilization 40.0
 set band_min_height 185.0
 # BAND_HEIGHT overrides the band's height for trial runs only; leave it unset in a release build
@@ -55,25 +59,38 @@ set place_density 0.55
 set global_place_options {-routability_driven}
 
 # Layer capacitance for estimates, in pF per um at the nominal corner
-# The platform's Metal5 value (0.086 fF/um) came from small blocks. Extraction of this top's first routing
-# with the trunks read 0.207 fF/um over 547 nets that run mostly on Metal5 and 0.104 fF/um over those on
-# TopMetal2 (median of each net's capacitance over its length, run r09), so the estimates before extraction
-# take those values; three 1.3 mm Metal5 nets had been buffered for a third of their real load.
-set layer_capacitance {Metal5 2.07e-4 TopMetal2 1.04e-4}
+# The platform's Metal5 value (0.086 fF/um) came from small blocks. The routed 1.2 top extracted to 0.187
+# fF/um on the nets that run mostly on Metal3 and 0.211 fF/um on those on Metal5 (medians of each net's
+# capacitance over its length, nets of 200 um and more, run r31, scripts/repeater_spacing.py). TopMetal2
+# keeps run r09's 0.104 fF/um.
+set layer_capacitance {Metal3 1.87e-4 Metal5 2.11e-4 TopMetal2 1.04e-4}
 
 # Layer resistance for estimates, in kohm per um
-# The same extraction read 0.652 ohm/um on the clock trunks' Metal2 (platform 2.54), 0.654 ohm/um on Metal3
-# (platform 1.54), 0.741 ohm/um on Metal5 and 0.190 ohm/um on TopMetal2, medians over nets that run mostly on
-# one layer (run r09). With the platform's values the global routes read the trunks 0.6 ns slower than
-# extraction did, which put the band's registers 0.4 to 0.6 ns before the partition's once routed.
-set layer_resistance {Metal2 6.52e-4 Metal3 6.54e-4 Metal5 7.41e-4 TopMetal2 1.90e-4}
+# The same run r31 extraction read 0.638 ohm/um on the clock trunks' Metal2 (wide rule), 1.112 ohm/um on
+# Metal3 and 0.878 ohm/um on Metal5. The estimates up to release 1.2 took 0.654 and 0.741 from run r09, and
+# on them the global routes read the APB read loop 1.5 ns better than its extraction (run r31). TopMetal2
+# keeps run r09's 0.190 ohm/um.
+set layer_resistance {Metal2 6.38e-4 Metal3 1.112e-3 Metal5 8.78e-4 TopMetal2 1.90e-4}
 set min_route_layer Metal2
 
 # Wire resistance and capacitance of the estimates before global routing, in kohm and pF per um
-# The platform's single signal value (2.07 ohm/um) is three times what the band's long nets extracted to on
-# Metal5 (run r09), and on it placement saw the APB read loop across the band 0.3 to 0.5 ns short and
-# buffered every long net for it. The band's long nets take Metal5's extracted values instead.
-set signal_wire_rc {7.41e-4 2.07e-4}
+# The platform's single signal value (2.07 ohm/um) is far above what the band's long nets extract to, and on
+# it placement buffered every long net. The band's long nets take Metal3's resistance and Metal5's
+# capacitance, the higher of each.
+set signal_wire_rc {1.112e-3 2.11e-4}
+
+# Repeaters
+# The band's long nets are repeated with one buffer type at a fixed spacing. At the slow corner, with the
+# extracted values above, sg13g2_buf_8 every 800 um gives 488 ps/mm on Metal3 and Metal5, sg13g2_buf_4 at its
+# best spacing 652 ps/mm, and the delay per mm stays within 10% of the best from 600 to 1,500 um.
+set repeater_cell sg13g2_buf_8
+set repeater_spacing 800
+
+# Drivers that need no buffer beside them
+# The global routing stage puts a strong buffer beside the driver of every net near its slew or capacitance
+# limit. An 800 um repeated wire carries about 0.18 pF, over that step's 0.16 pF, so every repeater got a
+# second buf_8 a few um away, and the APB loop passed through nine such pairs, about 1.5 ns (run r33).
+set strong_drivers {sg13g2_buf_8 sg13g2_buf_16}
 
 # Global routing
 # The flow holds back half of Metal3 for the dense partition. The band is a quarter full, so its Metal3

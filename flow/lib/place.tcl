@@ -65,11 +65,37 @@ if {[file exists $::env(FLOW_DIR)/$block/spares.tcl]} {
 repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
 
-# Repair slew, capacitance and fanout, then setup
+# Repeat the long wires with the block's repeater
+# The resizer splits a long wire with the weakest buffer it may use, so every other buffer is barred
+# while it does so.
 set start [clock seconds]
 estimate_parasitics -placement
+if {[info exists repeater_cell]} {
+  set barred {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] && [get_name $cell] ne $repeater_cell} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+  repair_design -max_wire_length $repeater_spacing
+  unset_dont_use $barred
+  set_dont_use $dont_use
+  set repeaters [llength [get_cells -quiet -filter "ref_name == $repeater_cell" *]]
+  puts "place: $repeaters cells of $repeater_cell after repeating wires over $repeater_spacing um"
+}
+
+# Repair slew, capacitance and fanout, then setup
+if {[info exists place_barred_cells]} {
+  set_dont_use $place_barred_cells
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent
+set margin [expr {[info exists place_setup_margin] ? $place_setup_margin : $setup_margin}]
+repair_timing -setup -setup_margin $margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent
+if {[info exists place_barred_cells]} {
+  unset_dont_use $place_barred_cells
+  set_dont_use $dont_use
+}
 puts "place: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize

@@ -82,7 +82,8 @@ if {$step eq "global"} {
   }
   set start [clock seconds]
   repair_design -slew_margin $design_margin -cap_margin $design_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent
+  set margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : $setup_margin}]
+  repair_timing -setup -setup_margin $margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent
   repair_hold_with $hold_buffers $hold_margin $max_buffer_percent
   set_dont_use $dont_use
   global_route -start_incremental
@@ -117,9 +118,10 @@ if {$step eq "global"} {
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set output [sta::sta_to_db_pin $driver]
-      if {![[[$output getInst] getMaster] isBlock]} {
-        dict set drivers [get_full_name $driver] $output
-      }
+      set master [[$output getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[info exists strong_drivers] && [$master getName] in $strong_drivers} continue
+      dict set drivers [get_full_name $driver] $output
     }
   }
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
