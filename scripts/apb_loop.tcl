@@ -217,6 +217,18 @@ foreach group $groups {
 # Report the worst setup path of every path group beside the loop
 puts "apb_loop: $stage, $source: worst setup path of each group"
 report_checks -path_delay max -group_path_count 1 -format end
+# List every endpoint's setup slack, to compare two stages
+if {[info exists ::env(SLACK_LIST)]} {
+  set handle [open $::env(SLACK_LIST) w]
+  puts $handle "# setup slack of every endpoint in ns, slow corner, $stage, $source (scripts/apb_loop.tcl)"
+  set listed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    puts $handle [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr listed
+  }
+  close $handle
+  puts "apb_loop: $listed endpoint slacks in $::env(SLACK_LIST)"
+}
 if {[dict exists $counts other]} {
   puts "apb_loop: [dict get $counts other] endpoints in no group"
 }
