@@ -41,7 +41,7 @@ Run ``r33`` built the 1.3 top three times from the floorplan to the detailed rou
      - +1.955 / +2.094 / +0.806
      - +1.544 / +2.632 / +1.173
 
-Trial 3 meets the loop's targets at every stage read so far (1.5 ns at placement, 1.0 ns at global routing and on the extraction). On its extraction the worst path of every other group, read through the partitions' views, has +1.69 ns (``ch_clk1``, a FIFO word) or more. The global routes still read the loop 1.3 to 1.5 ns better than its extraction, even with the measured layer values: the loads of the repeated nets come out 20 to 30% higher once routed, and the wire delays two to five times as long.
+Trial 3 meets the loop's targets at every stage read so far (1.5 ns at placement, 1.0 ns at global routing and on the extraction). On its extraction the worst path of every other group, read through the partitions' views, has +1.69 ns (``ch_clk1``, a FIFO word) or more. The global routes still read the loop 1.3 to 1.5 ns better than its extraction. The cause was found after run r34: the flow set the layer values one at a time, and each such ``set_layer_rc`` call zeroes the value it is not given, so Metal3, Metal5 and TopMetal2 had no resistance and Metal2 no capacitance at global routing. Read again with both values set, trial 3's global routes give ``prdata`` +0.917 ns, bridges +0.890 and units +1.022 ns, under the extraction by 0.15 to 0.4 ns. Trial 3's routing-stage margin of 2.3 ns therefore rests on the zeroed values, and run r35 replaces it.
 
 .. list-table:: Other figures
    :header-rows: 1

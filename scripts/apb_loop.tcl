@@ -23,19 +23,20 @@ foreach lib $extra_libs {
 read_constraints [list $::env(CONSTRAINTS_DIR)/acq_top.func.sdc]
 
 # Set the parasitics the stage has
-source $platform_dir/setRC.tcl
-if {[info exists layer_resistance]} {
-  dict for {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
+# After placement the flow's estimates take the slow corner's capacitance, 12% over the nominal values
+set scale [expr {$stage in {place} ? 1.0 : 1.12}]
+set handle [open $platform_dir/setRC.tcl]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+    eval "$head[expr {$capacitance * $scale}]$tail"
+  } elseif {[regexp {^set_(layer|wire)_rc } $line]} {
+    eval $line
   }
 }
-if {[info exists layer_capacitance]} {
-  dict for {layer capacitance} $layer_capacitance {
-    set_layer_rc -layer $layer -capacitance $capacitance
-  }
-}
+close $handle
+set_block_layer_rc $platform_dir $scale
 if {[info exists signal_wire_rc]} {
-  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [expr {[lindex $signal_wire_rc 1] * $scale}]
 }
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)

@@ -6,9 +6,9 @@ set setup_margin 0.0
 # without the two smallest buffers, which the repair had put on 650 um nets of the loop (run r33)
 set place_setup_margin 2.0
 set place_barred_cells {sg13g2_buf_1 sg13g2_buf_2}
-# The global routes read the loop 1.3 ns better than the detailed route's extraction (run r33), so the
-# routing stage repairs setup to 1.0 ns beyond that
-set grt_setup_margin 2.3
+# The routing stage repairs setup to 1.2 ns, for the APB loop's target of 1.0 ns there. With the block's
+# layer values set in pairs, the global routes read the loop 0.15 to 0.4 ns under its extraction (run r35).
+set grt_setup_margin 1.2
 set repair_tns_percent 100
 set max_buffer_percent 10
 

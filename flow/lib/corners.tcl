@@ -28,16 +28,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
       eval "$line -corner $corner"
     }
   }
-  if {[info exists layer_resistance]} {
-    dict for {layer resistance} $layer_resistance {
-      set_layer_rc -layer $layer -resistance $resistance -corner $corner
-    }
-  }
-  if {[info exists layer_capacitance]} {
-    dict for {layer capacitance} $layer_capacitance {
-      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $scale}] -corner $corner
-    }
-  }
+  set_block_layer_rc $platform_dir $scale $corner
   if {[info exists signal_wire_rc]} {
     set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] \
       -capacitance [expr {[lindex $signal_wire_rc 1] * $scale}] -corner $corner

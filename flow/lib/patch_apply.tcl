@@ -209,8 +209,8 @@ proc destroy_wires {names} {
   }
 }
 
-# Checksum of every net's wire, to find the nets that the router's repair moves on its own
-# Size alone is not enough: the router redraws some nets with the same number of points and vias.
+# Checksum of every net's wire, to find the nets that the routers move on their own
+# Size alone is not enough: the detailed router redraws some nets with the same number of points and vias.
 proc wire_sums {} {
   set sums [dict create]
   foreach net [$::block_db getNets] {
@@ -230,9 +230,16 @@ proc wire_sums {} {
 set routed [dict create]
 set route_times {}
 proc route_detail {} {
+  set lost 0
+  dict for {name sum} $::wire_reference {
+    set net [$::block_db findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $::routed $name]} {
+      incr lost
+    }
+  }
+  puts "patch_apply: $lost more nets lost their wires in the global route"
   while 1 {
     file delete $::drc_file
-    set sums [wire_sums]
     set start [clock seconds]
     set failed [catch {detailed_route -output_drc $::drc_file -droute_end_iter 64 -verbose 1} message]
     set seconds [expr {[clock seconds] - $start}]
@@ -240,12 +247,15 @@ proc route_detail {} {
     puts "patch_apply: detailed route took $seconds s"
     if {!$failed} {
       set moved 0
-      dict for {name sum} [wire_sums] {
-        if {[dict exists $sums $name] && [dict get $sums $name] ne $sum && ![dict exists $::routed $name]} {
+      set sums [wire_sums]
+      dict for {name sum} $sums {
+        if {[dict exists $::wire_reference $name] && [dict get $::wire_reference $name] ne $sum
+            && ![dict exists $::routed $name]} {
           dict set ::routed $name "moved by the router beside the new wires"
           incr moved
         }
       }
+      set ::wire_reference $sums
       puts "patch_apply: the router moved the wires of $moved more nets"
       return
     }
@@ -296,6 +306,9 @@ proc antenna_pins {} {
 
 # Apply the edit list
 lassign [take_snapshot] cells_before pins_before nets_before
+# Compare against the wires as read, not as they stood just before each detailed route: when an incremental
+# global route overflows in an antenna round, it takes the wires off neighbouring nets to route them again.
+set wire_reference [wire_sums]
 set fills_before 0
 foreach inst [$block_db getInsts] {
   incr fills_before [is_fill $inst]

@@ -26,16 +26,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Set wire parasitics, layers and cells for repair
 source $platform_dir/setRC.tcl
 # A block may set layer resistances and capacitances that extraction of its own routing gave
-if {[info exists layer_resistance]} {
-  dict for {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
-  }
-}
-if {[info exists layer_capacitance]} {
-  dict for {layer capacitance} $layer_capacitance {
-    set_layer_rc -layer $layer -capacitance $capacitance
-  }
-}
+set_block_layer_rc $platform_dir 1.0
 if {[info exists signal_wire_rc]} {
   set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 }

@@ -78,3 +78,35 @@ proc check_constrained {} {
   }
   puts "constraints: every endpoint constrained"
 }
+
+# Set the block's own layer values for the estimates
+# set_layer_rc given only -resistance or only -capacitance sets the other value to zero, so every layer
+# gets both, the missing one from the platform's values. Up to run r34 the calls came one value at a time,
+# which left Metal3, Metal5 and TopMetal2 without resistance and Metal2 without capacitance at global
+# routing. SCALE multiplies the capacitance, and CORNER is passed on when given.
+proc set_block_layer_rc {platform_dir scale {corner ""}} {
+  upvar #0 layer_resistance resistances layer_capacitance capacitances
+  if {![info exists resistances]} { set resistances {} }
+  if {![info exists capacitances]} { set capacitances {} }
+  set platform [dict create]
+  set handle [open $platform_dir/setRC.tcl]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      dict set platform $layer [list $resistance $capacitance]
+    }
+  }
+  close $handle
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach layer [lsort -unique [concat [dict keys $resistances] [dict keys $capacitances]]] {
+    foreach {name values index} [list resistance $resistances 0 capacitance $capacitances 1] {
+      if {[dict exists $values $layer]} {
+        set $name [dict get $values $layer]
+      } elseif {[dict exists $platform $layer]} {
+        set $name [lindex [dict get $platform $layer] $index]
+      } else {
+        error "layer values: $layer has no $name in the block's settings or the platform's"
+      }
+    }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+  }
+}
