@@ -36,17 +36,36 @@ $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/lib/route.tcl
 	BLOCK=$* OUT_DIR=$(CURDIR)/$(@D) STEP=detailed NUM_THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -log $(@D)/logs/route.log flow/lib/route.tcl
 
-# Patch of the routed top on its extracted parasitics: slew, capacitance and hold
-$(BUILD)/acq_top/patch.odb: $(BUILD)/acq_top/route.odb flow/lib/patch.tcl flow/lib/corners.tcl flow/acq_top/eco.tcl flow/acq_top/clock.tcl
+# Patch of the routed top: the repair is found on the extraction in one session and written as an edit list,
+# which a second session applies to a fresh read of the routed database, routing only the edited nets
+# Extraction rewrites the router's wires in its own session (run r32), and a full reroute moved paths by up to
+# 0.58 ns (run r34).
+$(BUILD)/acq_top/patch.odb: $(BUILD)/acq_top/route.odb flow/lib/patch_find.tcl flow/lib/patch_apply.tcl flow/lib/corners.tcl \
+		flow/acq_top/eco.tcl flow/acq_top/clock.tcl
 	@echo "patch: acq_top"
-	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) -log $(@D)/logs/patch.log flow/lib/patch.tcl
+	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) PATCH_PASS=1 PATCH_IN=route.odb PATCH_OUT=patch.odb \
+	  $(OPENROAD) -log $(@D)/logs/patch_find.log flow/lib/patch_find.tcl
+	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) PATCH_PASS=1 PATCH_IN=route.odb PATCH_OUT=patch.odb \
+	  $(OPENROAD) -log $(@D)/logs/patch_apply.log flow/lib/patch_apply.tcl
 
-# Second pass: what the first pass's reroute left, on the rerouted block's extraction
+# Second pass: what the first pass's routing left, on the patched block's extraction
 $(BUILD)/acq_top/patch_2.odb: $(BUILD)/acq_top/patch.odb
 	@echo "patch, second pass: acq_top"
-	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) PATCH_PASS=2 \
-	  $(OPENROAD) -log $(@D)/logs/patch_2.log flow/lib/patch.tcl
+	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) PATCH_PASS=2 PATCH_IN=patch.odb PATCH_OUT=patch_2.odb \
+	  $(OPENROAD) -log $(@D)/logs/patch_2_find.log flow/lib/patch_find.tcl
+	BLOCK=acq_top OUT_DIR=$(CURDIR)/$(@D) NUM_THREADS=$(ROUTE_THREADS) PATCH_PASS=2 PATCH_IN=patch.odb PATCH_OUT=patch_2.odb \
+	  $(OPENROAD) -log $(@D)/logs/patch_2_apply.log flow/lib/patch_apply.tcl
+
+# List the nets whose wires differ between the detailed route and the final DEF, and check that the patch
+# passes routed each of them
+$(BUILD)/acq_top/route.def: $(BUILD)/acq_top/route.odb flow/lib/write_def.tcl
+	IN=$(CURDIR)/$< OUT=$(CURDIR)/$@ $(OPENROAD) -log $(@D)/logs/route_def.log flow/lib/write_def.tcl
+
+.PHONY: acq_top-wire-diff
+acq_top-wire-diff: $(BUILD)/acq_top/route.def $(BUILD)/acq_top/final.def
+	python3 scripts/def_wire_diff.py $^ --out $(BUILD)/acq_top/reports/wire_diff.txt
+	python3 scripts/check_patch_nets.py $(BUILD)/acq_top/reports/wire_diff.txt \
+	  $(BUILD)/acq_top/reports/patch_routed_nets.txt $(BUILD)/acq_top/reports/patch_2_routed_nets.txt
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/acq_top/final.odb $(BUILD)/acq_top/final.def $(BUILD)/acq_top/final.v &: $(BUILD)/acq_top/patch_2.odb flow/lib/final.tcl flow/lib/corners.tcl

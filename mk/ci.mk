@@ -38,5 +38,6 @@ pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def $(BUILD)
 
 # Build both levels to GDS and sign off each, the channel first, then run the own checks and write the hand-off
 signoff: acq_channel-signoff acq_top-signoff
+	$(MAKE) acq_top-wire-diff
 	$(MAKE) checks test-x-after-reset test-split-counter test-latency test-status-armed test-status-armed-fault
 	$(MAKE) handoff

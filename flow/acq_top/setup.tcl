@@ -105,12 +105,11 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.35}
 set constraints_on_tree 1
 
 # Patch
-# Routing every net again took the APB read loop from +2.569 ns on the detailed route's extraction to
-# -0.259 ns, and one buffer 1% over its load limit (run r27), so the patch repairs setup with 0.6 ns to
-# spare. The buffer was one that the patch's own repair had added, timed with its pins' load alone, and it
-# drove 337 fF of routed wire against 300 (run r29). New nets now take the placement estimate, which uses
-# Metal5's values and reads lower than a route on the layers below, so slew and capacitance keep 30% to
-# spare, as at the routing stage.
-set patch_setup_margin 0.6
+# The patch repairs setup to 1.0 ns, the APB loop's target, which also covers every other top path's 0.5 ns.
+# It routes only the nets it edits, so the repair holds after routing. New nets take the placement estimate,
+# which uses Metal5's values and reads lower than a route on the layers below, so slew and capacitance keep
+# 30% to spare: a buffer that an earlier patch added, timed with its pins' load alone, drove 337 fF of routed
+# wire against 300 (run r29).
+set patch_setup_margin 1.0
 set patch_design_margin 30
 set max_signal_layer TopMetal2
