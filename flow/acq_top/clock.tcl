@@ -11,6 +11,11 @@ source $::env(FLOW_DIR)/acq_top/trunk_rule.tcl
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+
+# Leaf sinks far from their buffer
+# The builder hung one register unit flop 734 um from its leaf buffer among five others, and its clock edge
+# took 186 ps at the typical corner against 150 (run r35), so such a flop gets a leaf buffer of its own
+set leaf_sink_distance 400.0
 set clock_buffer_distance 150
 set clock_insertion_limit 4.6
 set display_insertion_limit 2.7

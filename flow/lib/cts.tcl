@@ -97,13 +97,21 @@ foreach net [$block_db getNets] {
       incr buffers
     }
   }
-  if {$driver eq "" || $buffers == 0} continue
+  # A block may also set a distance for leaf nets, whose sinks the builder can take from far away
+  if {$driver eq ""} continue
+  if {$buffers > 0} {
+    set distance 150.0
+  } elseif {[info exists leaf_sink_distance]} {
+    set distance $leaf_sink_distance
+  } else {
+    continue
+  }
   lassign [$driver getAvgXY] found driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 150.0]} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $distance]} {
       lappend far $iterm
     }
   }

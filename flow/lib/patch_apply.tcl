@@ -447,6 +447,55 @@ for {set round 1} {$round <= 3} {incr round} {
   route_detail
 }
 lassign [antenna_pins] antenna_nets pins
+
+# Route again the nets that came back with a lost segment
+# In an incremental route the detailed router once wrote a trunk net's Metal3 segment as a single point,
+# leaving the net open with no marker of its own (chtrunk_2_2_net, run r35): such a path has one point and
+# no via or patch after it.
+proc broken_wires {names} {
+  set decoder [odb::dbWireDecoder]
+  set broken {}
+  foreach name $names {
+    set net [$::block_db findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    $decoder begin $wire
+    set points -1
+    while 1 {
+      set op [$decoder next]
+      if {$op <= 3 || $op == $odb::dbWireDecoder_END_DECODE} {
+        if {$points == 1} {
+          lappend broken $name
+          break
+        }
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        set points 0
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        incr points
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_RECT} {
+        set points -1
+      }
+    }
+  }
+  return $broken
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set broken [broken_wires [dict keys $routed]]
+  if {![llength $broken]} break
+  puts "patch_apply: round $round routes [llength $broken] nets with a lost segment again: [join $broken {, }]"
+  global_route -start_incremental
+  foreach name $broken {
+    dict set routed $name "[dict get $routed $name], lost segment"
+  }
+  destroy_wires $broken
+  global_route -end_incremental -congestion_report_file $report_dir/${patch_tag}_congestion.rpt
+  route_detail
+}
+set broken [broken_wires [dict keys $routed]]
+if {[llength $broken]} {
+  write_db $out_dir/${patch_tag}_failed.odb
+  error "patch_apply: [llength $broken] nets still have a lost segment: [join $broken {, }]"
+}
+lassign [antenna_pins] antenna_nets pins
 check_placement
 
 # List the routed nets
