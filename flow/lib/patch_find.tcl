@@ -91,7 +91,10 @@ lassign [take_snapshot] cells_before pins_before ports_before nets_before
 puts "patch_find: [dict size $cells_before] cells and [dict size $nets_before] nets as routed"
 
 # Count what needs a patch
-set limit_checks [expr {$pass == 1 ? {-max_slew -max_capacitance -max_fanout} : {-max_slew -max_capacitance}}]
+# Slew and capacitance only: the routing stage adds no load but antenna diodes, which the resizer counts as
+# fanout and sign-off does not. Counting fanout, the patch split a repeater's net with a buf_2 for its
+# diode and took 0.57 ns from the APB loop (run r36).
+set limit_checks {-max_slew -max_capacitance}
 proc limit_violations {} {
   set text [sta::redirect_string_begin; report_check_types {*}$::limit_checks -violators; sta::redirect_string_end]
   return [regexp -all -line {\(VIOLATED\)} $text]
