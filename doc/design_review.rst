@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The review of the plan for release 1.2, which cuts the north band to about half its height, found the faults in rows A. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The review of the plan for release 1.2, which cuts the north band to about half its height, found the faults in rows A, and the review of the plan for release 1.3, which gives the top's APB paths a designed margin and a patch stage that routes only what it changes, found those in rows B. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,28 @@ The plan was reviewed against the requirements before design work began (rows DR
      - minor
      - The placement stage makes the spares after global placement and stitching as plain cells (``flow/acq_top/spares.tcl``). Gates are dont_touch and flops are not.
      - ``tests/scan_shift.sh``; ``signoff`` equiv, structure and size
+   * - B-1
+     - The APB loop script timed only ``apb_paddr`` to the ``prdata`` flops. The request bus also carries strobes made from ``apb_psel``, ``apb_penable`` and ``apb_pwrite``, and ``apb_pready`` and ``apb_pslverr`` depend on a bridge's state, so a layout with ``prdata`` at +1.2 ns and ``apb_pready`` at +0.6 ns would have passed.
+     - serious
+     - The loop is every path from an ``apb_p*`` input through a register unit or bridge. ``scripts/apb_loop.tcl`` reports each endpoint group (``prdata``, ``apb_pready``, ``apb_pslverr``, bridges, register units) stage by stage, and each is held to the target.
+     - ``scripts/apb_loop.tcl`` at placement, global routing, the detailed route's extraction and the final stage (runs r32, r33, r35)
+   * - B-2
+     - ``signoff`` times the top with each partition as its Liberty view, so a goal of 0.5 ns on its setup slack passes with a top path through a partition under it (-0.022 ns on run r27's layout, +0.278 ns on r31's).
+     - serious
+     - The goal stands in the top's configuration, and the flat timing also holds every path that starts or ends at a top register to 0.5 ns at the slow corner in ``func`` and ``shift``. Recovery and removal stay at or above zero.
+     - ``signoff`` goals; ``scripts/flat_timing.tcl`` (fails on the 1.2 layout at +0.099 ns)
+   * - B-3
+     - The patch extracted ``route.odb`` in the session that repaired it, and extraction drops the router's patch shapes. ``detailed_placement`` after the repair also moved neighbouring cells under their kept wires, so an incremental reroute there kept damaged wires.
+     - serious
+     - The repair is found on the extraction in a session of its own and written as an edit list, which a second session applies to a fresh read of the routed database with every other cell locked, fill removed only under new cells and only the edited nets unrouted. ``DRT-1010`` was traced to extraction rewriting the wires that end on partition pins (run r32). The partitions now sit on the top's tracks on both axes, which did not remove those rewrites but keeps the pins on the grid.
+     - The patch's lists of routed nets and ``make acq_top-wire-diff`` (DEF comparison with its self-test ``tests/def_wire_diff.sh``); ``scripts/check_top_floorplan.tcl`` (track grid)
+   * - B-4
+     - With a full reroute in the patch, a path repaired to +0.6 ns ends between -0.15 and +0.31 ns, since a reroute moves paths by 0.29 to 0.75 ns.
+     - serious
+     - The patch routes only what it changes. M, the largest move of one forced full reroute of an unchanged 1.3 top, was measured as 0.58 ns, so a full-reroute patch would need 1.58 ns on the loop before routing.
+     - Run r34 (forced full reroute); loop moves between the detailed route's extraction and the final stage in run r35
+   * - B-5
+     - The loop's budget of 20 - 9 - 0.6 = 10.4 ns left out the capture flop's setup and the clock term of the built tree, and Metal4 is vertical in SG13G2.
+     - minor
+     - :doc:`plan` gives the budget with both terms (about 9.8 to 10.1 ns), the targets at each stage, and the repeater spacing derived from Metal3's and Metal5's extracted values.
+     - ``scripts/repeater_spacing.py`` on run r31's extraction; ``scripts/apb_loop.tcl`` at each stage
