@@ -9,23 +9,23 @@ acq_channel,exceptions,8
 acq_channel,hold_slack_ns,0.034195
 acq_channel,max_delays_ns,3.404
 acq_channel,period_ns,8.51
-acq_channel,power_mw,33.9001
+acq_channel,power_mw,32.7328
 acq_channel,setup_slack_ns,0.131368
 acq_channel,synth_cells,17542
 acq_channel,timed_endpoints,13138
 acq_channel,wire_length_um,1.34186e+06
 acq_top,bench_channel_msps,940.1
 acq_top,bench_stop_ack_cycles,23
-acq_top,cell_area_um2,306209
+acq_top,cell_area_um2,325536
 acq_top,core_area_um2,8.65059e+06
 acq_top,die_area_um2,8.69751e+06
-acq_top,excepted_endpoints,7712
+acq_top,excepted_endpoints,7686
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.057981
+acq_top,hold_slack_ns,0.048257
 acq_top,max_delays_ns,8.51
 acq_top,period_ns,8.51
-acq_top,power_mw,158.736
-acq_top,setup_slack_ns,0.098508
+acq_top,power_mw,153.272
+acq_top,setup_slack_ns,1.41192
 acq_top,synth_cells,11276
-acq_top,timed_endpoints,12917
-acq_top,wire_length_um,2.53079e+06
+acq_top,timed_endpoints,12904
+acq_top,wire_length_um,2.57324e+06
