@@ -431,7 +431,7 @@ The drops of the two levels add, because a partition's current flows through the
 Clock trees
 ~~~~~~~~~~~
 
-``ch_clkK`` enters the south edge among channel K's sample pins and drives two branches from the south strip. A root buffer below partition K's ``ch_clk`` pin drives that pin alone. A trunk of buffers, placed by the flow every 400 um up the channel west of partition K, carries the clock to the north band, where it forks along the band to the centroid of channel K's top registers, which all sit over partition K, so one group up to 1.3 mm wide takes them. A band buffer there roots a tree of that group only. The tree builder is given the band nets, ``disp_clk`` and ``apb_clk`` alone, so it neither buffers the trunks again nor builds a tree under the partition pins. The trunk wires, from each ``ch_clkK`` pin along the strip and up the channel, carry a wiring rule of twice the width and twice the spacing on Metal2 to Metal5, and twice the spacing on TopMetal1 and TopMetal2 (``flow/acq_top/trunk_rule.tcl``). From the trunk's RC, TopMetal1 up the channel and TopMetal2 along the strip would be the best layers (about 0.2 ps of wire delay per 400 um segment against 13 ps on Metal2), but the router takes no layer range for single nets, and a layer range for every clock net kept global routing from converging. The router honours the rule, and the trunks stay on Metal2 in the channels and Metal3 in the strip. Extraction reads the doubled Metal2 width at the same resistance as the single one, so the rule changed the trunks' extracted delay by no more than 0.03 ns (0.865 to 0.880 ns from the pin to the last trunk buffer of channel 0, on the 1.1 layout with and without the rule). The root gate of the partition sits at its south pin, and the channel controller is clocked before the gate. The 30.72 um margin west of partition 0 gives channel 0 a trunk like the other three.
+``ch_clkK`` enters the south edge among channel K's sample pins and drives two branches from the south strip. A root buffer below partition K's ``ch_clk`` pin drives that pin alone. A trunk of buffers, placed by the flow every 400 um up the channel west of partition K, carries the clock to the north band, where it forks along the band to the centroid of channel K's top registers, which all sit over partition K, so one group up to 1.3 mm wide takes them. A band buffer there roots a tree of that group only. The tree builder is given the band nets, ``disp_clk`` and ``apb_clk`` alone, so it neither buffers the trunks again nor builds a tree under the partition pins. The trunk wires, from each ``ch_clkK`` pin along the strip and up the channel, carry a wiring rule of twice the width and twice the spacing on Metal2 to Metal5, and twice the spacing on TopMetal1 and TopMetal2 (``flow/acq_top/trunk_rule.tcl``). From the trunk's RC, TopMetal1 up the channel and TopMetal2 along the strip would be the best layers (about 0.2 ps of wire delay per 400 um segment against 13 ps on Metal2), but the router takes no layer range for single nets. Its layer range for clock nets reaches about 253 nets of this top, and with Metal5 to TopMetal2 the first global route took 1,581 s against 32 s and dropped the trunks' rule (run r40). The router honours the rule, and the trunks stay on Metal2 in the channels and Metal3 in the strip. Extraction reads the doubled Metal2 width at the same resistance as the single one, so the rule changed the trunks' extracted delay by no more than 0.03 ns (0.865 to 0.880 ns from the pin to the last trunk buffer of channel 0, on the 1.1 layout with and without the rule; 0.879 and 0.868 ns on the 1.3 layout, run r40). The alignment's estimates do see the width, and with the rule they add one more delay cell per channel, which keeps the channel skew at 0.508 ns and hold met at the fast corner (run r40). The root gate of the partition sits at its south pin, and the channel controller is clocked before the gate. The 30.72 um margin west of partition 0 gives channel 0 a trunk like the other three.
 
 The partition's flops and channel K's flops in the band exchange synchronous signals (readout, configuration, stop and idle), so the band branches are balanced against the partition's own insertion delay. The partition's tree is built when the partition is hardened, and the top sees it through the partition's timing view, which gives no arrivals inside the partition. The partition's flow therefore writes, beside each timing view, the lowest, mean and highest arrival at its register clock pins (SRAMs included). After the top's tree is built, delay buffers go in front of each early branch, the partition's or a band group's, until the middle of every group's arrivals and the partition pin's arrival plus the middle of the partition's own arrivals meet within half a delay buffer. The alignment is made again after global routing, on the global routes, from one delay buffer on every branch, and the estimates there take this top's layer resistance and capacitance from an extraction of its own routing, because the platform's values read the trunks' Metal2 and Metal3 two to four times too resistive. Once routed and extracted, the patch stage brings the branches within 40 ps of each other by resizing their delay cells, between ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd3_1``, and routes only the nets of the resized cells again. The whole channel then spreads no wider than the partition's own registers. This also sets the sample ports' budgets right: they count from the mean arrival of the top's own registers, which is then the partition's mean as well. The flat insertion-delay script measures each channel from the block pin through the hierarchy.
 

@@ -6,34 +6,69 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ![Routed top](doc/images/acq_top_routed.png)
 
-*The routed 1.2 top (run r30): the four partitions in a row above the south strip, with the clock trunks in the channels between them, and the north band of 187.9 um (361.8 um up to release 1.1) that holds the top logic, each channel's group over its partition and the APB slave at the west end.*
+*The routed 1.3 top (run r38): the four partitions in a row above the south strip, on the top's routing tracks, with the clock trunks in the 29.76 um channels between them, and the north band of 187.7 um that holds the top logic, each channel's group over its partition and the APB slave at the west end. The band's long nets are repeated wires.*
 
 ## Status
 
-The signed-off release is **release 1.2**: commit `80951b5`, release run r31, SIGNOFF PASS for the partition `acq_channel` (31 checks) and the top `acq_top` (32 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at both levels. It cuts the top's north band from 361.8 to 187.9 um and the block's outline from 9,590,556 to 8,697,508 um2. The partition, its RTL and its layout are those of release 1.0 (final DEF md5 `ebfdafb8...`). The top's RTL holds `STATUS` bit 5 and splits the register file into a unit per channel, and its layout has spare cells and a wiring rule on the channel clock trunks. The hand-off is the 1.2 top with the 1.0 partition and the channels' insertion delays (`make handoff`). Release 1.1 (commit `95403a9`, run r24) builds from its own commit; its table is kept below.
+Release 1.3 gives the top's APB paths a designed setup margin and a patch stage that routes only what it changes. Its layout is signed off in run r38 (flow of commit `84bb946`, figures recorded in `runs/signoff.csv` at commit `fecbeba`): SIGNOFF PASS for the partition `acq_channel` (30 checks) and the top `acq_top` (31 checks), and every own check passes. The release run of commit `fecbeba` (run r39, clean clone, `make -j2 signoff SIGNOFF_FLAGS=--release`) is under way; until it ends, release 1.2 (commit `80951b5`, run r31) stays the signed-off release. The function, the RTL, the partition's layout (final DEF md5 `ebfdafb8...`) and the outline of 8,697,508 um2 are those of release 1.2; the locked testbench gained the register cases that release 1.2 had kept as a patch.
 
-| 1.2 top against 1.1 | Release 1.1 (r24) | Release 1.2 (r31) |
+| 1.3 top against 1.2 | Release 1.2 (r31) | Release 1.3 (r38) |
 |---|---|---|
-| Die area (goal at most 8,700,000 um2, limit 9,600,000) | 9,590,556 um2 (5,136 x 1,867.32 um) | 8,697,508 um2 (5,136 x 1,693.44 um) |
-| North band height | 361.8 um | 187.9 um (185 um set; run r26 derives it) |
-| Band utilization at placement | about 16% | 25.5% (run r26) |
-| Cell area (`signoff`) | 302,041 um2 | 306,209 um2 |
-| Wire length (`signoff`) | 1,895,210 um | 2,530,790 um |
-| Power, workload run, typical corner | 160.06 mW | 158.74 mW |
-| Setup, slow corner, through the partition's views | +1.055 ns | +0.099 ns (the APB read loop, `apb_paddr[2]` to `apb_prdata[9]`) |
-| Hold, fast corner, through the partition's views | +0.065 ns | +0.058 ns |
-| Flat setup and hold, func | +0.602 ns setup (slow), +0.226 / +0.062 ns hold | +0.099 ns setup (slow), +0.202 / +0.054 ns hold (slow / fast) |
-| `ch_clk` insertion at most, slow / fast | 2.951 / 1.369 ns | 3.083 / 1.419 ns |
-| Channels' mean insertions within | 0.040 ns | 0.135 ns (slow), 0.055 ns (fast) |
-| `disp_clk` insertion, skew (slow) | 1.021 ns, 0.053 ns | 1.559 ns, 0.100 ns |
-| `apb_clk` skew (slow) | 0.168 ns | 0.360 ns |
-| `ch_clk` skew (slow) | 0.508 to 0.527 ns | 0.508 ns in each channel |
-| Static IR drop, top | 0.58% | 0.50% on VDD, 0.11% on VSS |
-| Logic cells of the top (`signoff` size) | 9,939 | 10,402 |
+| Setup, slow corner, through the partition's views | +0.099 ns (APB loop) | +1.412 ns (APB loop, `apb_paddr[2]` to `apb_prdata[1]`) |
+| APB endpoint groups at sign-off: `prdata`, `apb_pready`, `apb_pslverr`, bridges, register units | +0.099, +0.760, +0.948, +0.631, +0.315 ns | +1.412, +1.493, +1.635, +1.469, +1.413 ns |
+| Move of the APB groups in the patch stage | -0.20 to +0.54 ns (every net routed again) | at most 0.001 ns (63 nets routed) |
+| Flat setup at top registers, func, slow | +0.099 ns | +1.412 ns |
+| Flat setup across partition boundaries, func, slow | +0.278 ns | +1.522 ns |
+| Hold, fast corner (`signoff`; flat) | +0.058 ns; +0.054 ns | +0.048 ns; +0.050 ns |
+| Partitions on the top's tracks | two of four 0.24 um off in x, all 0.16 um off in y | all four on the 0.48 x 0.42 um tracks (29.76 um channels, 30.72 um west margin) |
+| Cell area, wire length (`signoff`) | 306,209 um2, 2,530,790 um | 325,536 um2, 2,573,237 um |
+| Power, workload run, typical corner | 158.74 mW (1.2 bench) | 153.27 mW (1.3 bench) |
+| `ch_clk` insertion at most, slow / fast; channel means within | 3.083 / 1.419 ns; 0.135 ns | 2.899 / 1.352 ns; 0.017 ns |
+| `disp_clk` insertion, skew; `apb_clk` skew (slow) | 1.559 ns, 0.100 ns; 0.360 ns | 1.738 ns, 0.295 ns; 0.491 ns |
+| Static IR drop, top | 0.50% | 0.51% |
+
+### Release 1.3
+
+Every figure in this table comes from run r38 unless another run is named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| APB endpoint groups at placement | at least +1.5 ns | `prdata` +1.651, `apb_pready` +2.447, `apb_pslverr` +2.621, bridges +1.846, register units +1.544 ns | r38 (placement of r36), `scripts/apb_loop.tcl` |
+| APB endpoint groups at global routing | at least +1.0 ns | +1.149, +1.487, +1.666, +1.275, +1.108 ns | r36, `scripts/apb_loop.tcl` |
+| APB endpoint groups at sign-off | at least +1.0 ns | +1.412, +1.493, +1.635, +1.469, +1.413 ns | r38, `scripts/apb_loop.tcl` on the final extraction |
+| Every top path at sign-off (`signoff` goal on `setup_slack_ns`) | at least +0.5 ns | +1.412 ns; `goals` passes | r38 |
+| Flat setup at top registers, `func` and `shift`, slow | at least +0.5 ns | +1.412 ns (`func`), +2.005 ns (`shift`) | r38, `scripts/flat_timing.tcl` |
+| Move of any APB group in the patch stage | at most 0.05 ns | at most 0.001 ns | r38 |
+| Nets the patch changed, each listed | every net whose wires differ | 61 nets differ between the detailed route's DEF and the final DEF, all on the patch's lists (63 routed) | r38, `make acq_top-wire-diff` |
+| Recovery and removal, flat | no negative slack | recovery +1.989 ns (slow) and +5.909 ns (fast) in `func`, +1.382 and +5.692 ns in `shift`; removal +1.020 ns (slow) and +0.348 ns (fast) in `func` | r38 |
+| Flat setup and hold across the hierarchy, both modes and corners | no negative slack | func: setup +0.602 ns (slow), hold +0.211 ns (slow) and +0.050 ns (fast); shift: setup +1.382 ns (slow) | r38 |
+| Partition setup and hold | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r38 |
+| `ch_clk` insertion from the block pin | at most 4.6 ns | 2.899 ns at most (slow), 1.352 ns at most (fast) | r38, `scripts/clock_report.tcl` |
+| Four channels' insertion match | within 0.3 ns | 0.017 ns (slow), 0.009 ns (fast) | r38 |
+| `disp_clk` insertion | at most 2.7 ns | 1.738 ns (slow) | r38 |
+| Skew in any domain | at most 0.6 ns | `ch_clk0` to `ch_clk3` 0.508 each, `disp_clk` 0.295, `apb_clk` 0.491 ns (slow) | r38 |
+| Static IR drop, top | 1.0% | 0.51% | r38 |
+| Outline | top at most 9,600,000 um2 (goal 8,700,000) | 8,697,508 um2 (5,136 x 1,693.44 um), band 187.74 um (185 um set) | r38 |
+| Plain channels between partitions | at most 30 um | 29.76 um, no logic cell in them; every group in its stretch | r38, `scripts/check_top_floorplan.tcl` |
+| DRC, LVS, antennas at both levels | clean | clean (main rules; the extra DRC sets and the strict antenna check were not run on the 1.3 GDS) | r38 |
+| Sample rate, stop acknowledge, latency, restarts, clock stop, reset release, drop counter, `STATUS` bit 5, scan chains | as release 1.2 | 940.1 MS/s, 23 cycles, 6 cycles; every own check passes; chains 0 to 7 of 1,547 and 1,548 flops, 8 of 736, 9 of 157 | r38 |
+| Mutants, default draw | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | r38 |
+| Mutants, seeds 2 and 3, top | 85% of 30, 70% of 20 in control | seed 2: 26 of 30, 19 of 20; seed 3: **24** of 30, 19 of 20 | r37 |
+| Coverage | 90% of lines and branches | lines 98.7% (partition) and 99.0% (top), branches 98.7% and 99.0% | r38 |
+
+### Open items of release 1.3
+
+- The release run r39 of commit `fecbeba` had not ended when this was written; release 1.2 remains the signed-off release until it passes.
+- The top's mutant draw with seed 3 catches 24 of 30 on the 1.3 locked testbench, under the bar of 26 (run r37). The register cases now in the bench catch three of release 1.2's survivors; the ones that stay are those of run r28, each with its worked case there (run r37 lists them).
+- In the patch's incremental route the detailed router twice wrote the Metal3 segment of the trunk net `chtrunk_2_2_net` as a single point and left the net open without a marker (runs r35 and r36). The patch now finds such a path on every net it routed and routes the net again, which closed it both times, and it fails if one stays. The router also moves the wires of about 50 nets that the patch did not edit (48 in run r38); they are routed, listed and checked, not held.
+- The channel clock trunks keep their double-width rule and stay on the router's layers. The global router's clock layer range reaches about 253 clock nets of this top, and with Metal5 to TopMetal2 its first global route took 1,581 s against 32 s and dropped the trunk rule. On extraction the rule gains nothing: the kit's extraction rules have one width per layer, and with the rule off each trunk was 11 to 27 ps faster. The layout with the rule still comes out better (channel skew 0.508 against up to 0.563 ns, fast hold +0.043 against -0.004 ns), only because the alignment's estimates credit the wider wire with one more delay cell per channel. So the rule stays in 1.3, and a layout without it needs the alignment's estimate of the trunks to match the extraction first (run r40).
+- The extra DRC rule sets and the strict antenna check ran on release 1.2's GDS (run r30), not on 1.3's.
+- The resizer counts antenna diodes as fanout, so the flow's own reports list the clock ports `ch_clk1` to `ch_clk3` over the fanout limit of 8; `signoff` counts diodes as capacitance only, and its `electrical` check passes. The patch no longer repairs fanout (run r36).
+- The bench's CPU time over its twelve runs is 40 to 43 s when the machine is loaded (note only).
 
 ### Release 1.2
 
-Every figure in this table comes from the release run r31 unless another run is named.
+Release 1.2 is commit `80951b5`, release run r31: SIGNOFF PASS for both levels at the release bars. Every figure in this table comes from r31 unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -135,7 +170,7 @@ It runs, as counted stages, the `signoff` function checks (lock, design, bench, 
 
 `make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test and the register-file test of `STATUS` bit 5 with its fault), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). Release 1.1, whose top is the 1.0 top with an ECO, builds with `make signoff` from its own commit `95403a9`. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, or `STAGE=final SPEF=build/acq_top/final_slow.spef`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
-The top's flow has a patch stage after detailed routing, in two passes. The first extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew and capacitance (with 30% to spare), setup (with 0.6 ns to spare) and hold on the extracted parasitics, with new nets on the placement estimate, and routes every net again when anything changed. The second extracts that result and does the same for any slew, capacitance or hold miss that the reroute left; when there is none, as in run r30, it passes the routed database on unchanged.
+The top's flow has a patch stage after detailed routing, in two sessions a pass. `flow/lib/patch_find.tcl` extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew and capacitance (with 30% to spare), setup (to 1.0 ns) and hold on the extracted parasitics, and writes what changed as an edit list. `flow/lib/patch_apply.tcl` applies the list to a fresh read of the routed block with every other cell locked, puts the fill back wherever no new cell landed, routes only the edited nets, and lists every net it routed in `reports/patch_routed_nets.txt`. A second pass does the same on the patched block and copies it when it is clean. `make acq_top-wire-diff`, part of `make signoff`, lists the nets whose wires differ between the detailed route and the final DEF (`scripts/def_wire_diff.py`, with its self-test in CI) and fails on any that the patch did not list. `scripts/apb_loop.tcl` reports each APB endpoint group stage by stage, and `scripts/repeater_spacing.py` measures the layers' resistance and capacitance on an extraction and derives the repeater spacing (the plan, section APB read loop).
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off, which the project does not change or wrap), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`.
 
@@ -145,10 +180,10 @@ Tools that the project needs, all used where they are installed: the `signoff` c
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and sizes, `channel/` the partition, `top/` the top |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | the project's own tests and planted faults; `tests/bench/` holds bench cases as patches against the locked testbench |
+| `tests/` | the project's own tests and planted faults, and the DEF comparison's test inputs |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`lib/`) and per-block setup, floorplan, groups, spare cells, clock and trunk rule files |
-| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, APB loop report, layout picture |
+| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, APB loop report, repeater spacing, DEF comparison, forced full reroute, layout picture |
 | `signoff/` | sign-off configurations and locked limits (the pending list is `tb/pending`) |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | the plan, the interface, the partition, integration notes and the review table (reStructuredText) |
