@@ -6,7 +6,7 @@ Celestar-ACQ is delivered as one hard block, ``acq_top``, which contains four pl
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, signs off the partition and the top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the 1.2 top, and the partition's are release 1.0's. Release 1.1, the 1.0 top with its ECO, builds from its own commit. No view is kept in the repository.
+``make signoff`` builds both levels from a clean checkout, signs off the partition and the top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the 1.3 top, and the partition's are release 1.0's. Release 1.1, the 1.0 top with its ECO, builds from its own commit. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ The sample ports assume that each deserializer launches its data with the same i
 Channel clock insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r15, the release run, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
+Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r38, the signed-off 1.3 layout, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +128,20 @@ Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel
      - Fast min / mean / max (ns)
    * - 0
      - ``ch_clk0``
-     - 2.405 / 2.613 / 2.913
-     - 1.054 / 1.162 / 1.354
+     - 2.370 / 2.576 / 2.878
+     - 1.042 / 1.146 / 1.342
    * - 1
      - ``ch_clk1``
-     - 2.443 / 2.654 / 2.951
-     - 1.069 / 1.178 / 1.369
+     - 2.389 / 2.590 / 2.897
+     - 1.052 / 1.156 / 1.352
    * - 2
      - ``ch_clk2``
-     - 2.442 / 2.653 / 2.950
-     - 1.067 / 1.176 / 1.367
+     - 2.391 / 2.593 / 2.899
+     - 1.053 / 1.155 / 1.353
    * - 3
      - ``ch_clk3``
-     - 2.403 / 2.631 / 2.930
-     - 1.052 / 1.167 / 1.353
+     - 2.386 / 2.592 / 2.894
+     - 1.050 / 1.153 / 1.350
 
 ADC stop handshake
 ------------------
@@ -203,9 +203,9 @@ Chains ``0`` to ``7`` hold 1,547 or 1,548 flops (176 or 177 of them in the top),
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). That leaves the rest of the 3% for the chip's grid up to the block's straps.
+The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). The 1.3 top measured 0.51% (run r38). That leaves the rest of the 3% for the chip's grid up to the block's straps.
 
-The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) and 158.7 mW in release 1.2 (run r30), from the sign-off power analysis. The four partitions take 136 mW of it (33.9 mW each, 3.4 mW of that in their SRAMs), and the top's own logic and clock trees the rest.
+The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) 158.7 mW in release 1.2 (run r30) and 153.3 mW in release 1.3 (run r38), from the sign-off power analysis. The 1.3 testbench's workload gives each partition 32.7 mW (33.9 mW with the 1.2 bench), and the top's own logic and clock trees take the rest.
 
 Abstract
 --------
@@ -223,6 +223,11 @@ Abstract
      - Metal1 to TopMetal2 across the whole block; the partitions use Metal1 to Metal5 with a TopMetal1 grid inside
    * - Keep-outs
      - The obstructions cover the outline on every layer from Metal1 to TopMetal2, apart from the pins, so no chip-level wire may cross the block
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the ports, the registers, the packets, the partition and the outline of release 1.2. The top's APB paths have at least 1.41 ns of setup slack at the slow corner, and the band's long nets are repeated with ``sg13g2_buf_8``. The partitions sit on the top's routing tracks, with 29.76 um channels and a 30.72 um margin west of partition 0, so some pins moved on their edges: the sample and clock pins of channels 0 and 1 by 0.48 um east, and 31 APB pins on the west edge by 0.42 um north. The order of the pins and their edges are unchanged. The spare cells are the same 100 in the same five groups, with their centres before legalization at (862.3, 1,603.3), (2,003.3, 1,591.9), (3,188.4, 1,595.7) and (4,293.9, 1,576.8) um for channels 0 to 3 and (135.1, 1,637.3) um at the APB slave (run r38, ``reports/spares.txt``).
 
 Release 1.2
 -----------
