@@ -12,13 +12,13 @@ set blackboxes {acq_channel}
 # between neighbours, so the core is 30.72 + 4 x partition width + 3 x 29.76 um wide, rounded up to ten
 # sites. These values put every partition's origin on the top's 0.48 um vertical and 0.42 um horizontal
 # tracks. With 30 um channels the pitch was 2,672.5 vertical tracks, so partitions 0 and 2 sat half a track
-# off the grid, and all four sat 0.26 um off the horizontal tracks (release 1.2). The north
+# off the grid, and all four sat 0.16 um off the horizontal tracks (release 1.2). The north
 # band's height is set by its horizontal wiring rather than by its cells. Each channel's registers, bridge,
 # control and tile FIFO sit over their own partition, and what still crosses the band is the request bus and
 # read return between the APB registers at the west end and the channels, the FIFO words to the arbiter at
 # the centre and the trigger links: about 570 nets cross the busiest cut of the placed band. Metal3 and
 # Metal5 give about 3 tracks per um there after the grid and the derating, and over the partitions only
-# TopMetal2 is open. A 185 um setting (187.9 um once the core is rounded to rows) routes globally without
+# TopMetal2 is open. A 185 um setting (187.74 um once the core is rounded to rows) routes globally without
 # overflow and keeps the die under 8,700,000 um2.
 set partition_master acq_channel
 set partition_gap 29.76
@@ -67,9 +67,10 @@ set layer_capacitance {Metal3 1.87e-4 Metal5 2.11e-4 TopMetal2 1.04e-4}
 
 # Layer resistance for estimates, in kohm per um
 # The same run r31 extraction read 0.638 ohm/um on the clock trunks' Metal2 (wide rule), 1.112 ohm/um on
-# Metal3 and 0.878 ohm/um on Metal5. The estimates up to release 1.2 took 0.654 and 0.741 from run r09, and
-# on them the global routes read the APB read loop 1.5 ns better than its extraction (run r31). TopMetal2
-# keeps run r09's 0.190 ohm/um.
+# Metal3 and 0.878 ohm/um on Metal5, where release 1.2 took 0.654 and 0.741 from run r09. TopMetal2 keeps
+# run r09's 0.190 ohm/um. Each layer gets both values in one call (set_block_layer_rc): set one at a time,
+# they had zeroed each other, and the global routes read the APB read loop 3.5 ns better than its
+# extraction (run r32).
 set layer_resistance {Metal2 6.38e-4 Metal3 1.112e-3 Metal5 8.78e-4 TopMetal2 1.90e-4}
 set min_route_layer Metal2
 
@@ -106,10 +107,9 @@ set constraints_on_tree 1
 
 # Patch
 # The patch repairs setup to 1.0 ns, the APB loop's target, which also covers every other top path's 0.5 ns.
-# It routes only the nets it edits, so the repair holds after routing. New nets take the placement estimate,
-# which uses Metal5's values and reads lower than a route on the layers below, so slew and capacitance keep
-# 30% to spare: a buffer that an earlier patch added, timed with its pins' load alone, drove 337 fF of routed
-# wire against 300 (run r29).
+# It routes only the nets it edits, so the repair holds after routing. New nets are timed on the placement
+# estimate until routed, so slew and capacitance keep 30% to spare: a buffer that an earlier patch added,
+# timed with its pins' load alone, drove 337 fF of routed wire against 300 (run r29).
 set patch_setup_margin 1.0
 set patch_design_margin 30
 set max_signal_layer TopMetal2
