@@ -186,7 +186,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - The APB loop script timed only ``apb_paddr`` to the ``prdata`` flops. The request bus also carries strobes made from ``apb_psel``, ``apb_penable`` and ``apb_pwrite``, and ``apb_pready`` and ``apb_pslverr`` depend on a bridge's state, so a layout with ``prdata`` at +1.2 ns and ``apb_pready`` at +0.6 ns would have passed.
      - serious
      - The loop is every path from an ``apb_p*`` input through a register unit or bridge. ``scripts/apb_loop.tcl`` reports each endpoint group (``prdata``, ``apb_pready``, ``apb_pslverr``, bridges, register units) stage by stage, and each is held to the target.
-     - ``scripts/apb_loop.tcl`` at placement, global routing, the detailed route's extraction and the final stage (runs r32, r33, r35)
+     - ``scripts/apb_loop.tcl`` at placement, global routing, the detailed route's extraction and the final stage (runs r32, r33, r36, r38)
    * - B-2
      - ``signoff`` times the top with each partition as its Liberty view, so a goal of 0.5 ns on its setup slack passes with a top path through a partition under it (-0.022 ns on run r27's layout, +0.278 ns on r31's).
      - serious
@@ -201,7 +201,7 @@ The plan was reviewed against the requirements before design work began (rows DR
      - With a full reroute in the patch, a path repaired to +0.6 ns ends between -0.15 and +0.31 ns, since a reroute moves paths by 0.29 to 0.75 ns.
      - serious
      - The patch routes only what it changes. M, the largest move of one forced full reroute of an unchanged 1.3 top, was measured as 0.58 ns, so a full-reroute patch would need 1.58 ns on the loop before routing.
-     - Run r34 (forced full reroute); loop moves between the detailed route's extraction and the final stage in run r35
+     - Run r34 (forced full reroute); loop moves between the detailed route's extraction and the final stage in runs r38 and r39 (at most 0.001 ns)
    * - B-5
      - The loop's budget of 20 - 9 - 0.6 = 10.4 ns left out the capture flop's setup and the clock term of the built tree, and Metal4 is vertical in SG13G2.
      - minor

@@ -49,3 +49,4 @@ r37,af84175,acq_top,mutant draws with seeds 2 and 3 on the 1.3 locked testbench,
 r36,6f849e9,both,1.3 top from the tree with far-sink leaf buffers and the lost-segment reroute; make -j2 signoff --record,1.043,0.000,0.048,0,0,325545,SIGNOFF PASS acq_channel (30) and acq_top (31); own checks pass; a fanout repair of a diode-counted repeater took the loop from +1.413 to +1.043 ns (prdata +1.082); superseded by r38
 r38,84bb946,both,1.3 top: r36 route patched again with slew and capacitance only; make -j2 signoff --record,1.412,0.000,0.048,0,0,325536,SIGNOFF PASS acq_channel (30) and acq_top (31); loop groups >= 1.412 ns at sign-off and move <= 0.001 ns in the patch; 63 nets routed by the patch; wire diff 61 all listed; top DEF 782b9f3e
 r40,fecbeba,acq_top,clock trunk layer range and wiring rule (copies of the flow from the tree of r33 trials 1 and 4),,,,0,0,,-clock Metal5-TopMetal2 reaches ~253 clock nets and took 1581 s for the first global route (stopped); rule off: trunk wire unchanged on extraction (one width per layer in the rules), one delay cell less per channel, skew up to 0.563 ns, fast hold -0.004 ns
+r39,fecbeba,both,release 1.3: clean clone and make -j2 signoff SIGNOFF_FLAGS=--release,1.412,0.000,0.048,0,0,325536,SIGNOFF PASS acq_channel (31) and acq_top (32) at the release bars; DEFs ebfdafb8 and 782b9f3e as r38; own checks pass; 3044 s; extra DRC 862 rules 0 markers and strict antenna 0 markers on r38 GDS

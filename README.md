@@ -10,7 +10,7 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-Release 1.3 gives the top's APB paths a designed setup margin and a patch stage that routes only what it changes. Its layout is signed off in run r38 (flow of commit `84bb946`, figures recorded in `runs/signoff.csv` at commit `fecbeba`): SIGNOFF PASS for the partition `acq_channel` (30 checks) and the top `acq_top` (31 checks), and every own check passes. The release run of commit `fecbeba` (run r39, clean clone, `make -j2 signoff SIGNOFF_FLAGS=--release`) is under way; until it ends, release 1.2 (commit `80951b5`, run r31) stays the signed-off release. The function, the RTL, the partition's layout (final DEF md5 `ebfdafb8...`) and the outline of 8,697,508 um2 are those of release 1.2; the locked testbench gained the register cases that release 1.2 had kept as a patch.
+The signed-off release is **release 1.3**: commit `fecbeba`, release run r39, SIGNOFF PASS for the partition `acq_channel` (31 checks) and the top `acq_top` (32 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at both levels and every own check passing. It gives the top's APB paths a designed setup margin (repeated wires on the band's long nets, at least +1.41 ns in every APB endpoint group at sign-off) and a patch stage that routes only what it changes. The layouts repeat run r38's, whose figures `runs/signoff.csv` holds: partition DEF md5 `ebfdafb8...` (release 1.0's), top DEF md5 `782b9f3e...`. The function, the RTL and the outline of 8,697,508 um2 are those of release 1.2; the locked testbench gained the register cases that release 1.2 had kept as a patch. The hand-off is the 1.3 top with the 1.0 partition and the channels' insertion delays (`make handoff`). Releases 1.2 (commit `80951b5`, run r31) and 1.1 (commit `95403a9`, run r24) build from their own commits; their tables are kept below.
 
 | 1.3 top against 1.2 | Release 1.2 (r31) | Release 1.3 (r38) |
 |---|---|---|
@@ -29,7 +29,7 @@ Release 1.3 gives the top's APB paths a designed setup margin and a patch stage 
 
 ### Release 1.3
 
-Every figure in this table comes from run r38 unless another run is named.
+Every figure in this table comes from run r38, which the release run r39 repeats exactly, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Every figure in this table comes from run r38 unless another run is named.
 | Static IR drop, top | 1.0% | 0.51% | r38 |
 | Outline | top at most 9,600,000 um2 (goal 8,700,000) | 8,697,508 um2 (5,136 x 1,693.44 um), band 187.74 um (185 um set) | r38 |
 | Plain channels between partitions | at most 30 um | 29.76 um, no logic cell in them; every group in its stretch | r38, `scripts/check_top_floorplan.tcl` |
-| DRC, LVS, antennas at both levels | clean | clean (main rules; the extra DRC sets and the strict antenna check were not run on the 1.3 GDS) | r38 |
+| DRC, LVS, antennas at both levels | clean | clean (main rules at the release); every extra DRC set (862 rules) and the strict antenna check clean on the same layout | r39, r38 |
 | Sample rate, stop acknowledge, latency, restarts, clock stop, reset release, drop counter, `STATUS` bit 5, scan chains | as release 1.2 | 940.1 MS/s, 23 cycles, 6 cycles; every own check passes; chains 0 to 7 of 1,547 and 1,548 flops, 8 of 736, 9 of 157 | r38 |
 | Mutants, default draw | 85% of 30, 70% of 20 in control | partition 29 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | r38 |
 | Mutants, seeds 2 and 3, top | 85% of 30, 70% of 20 in control | seed 2: 26 of 30, 19 of 20; seed 3: **24** of 30, 19 of 20 | r37 |
@@ -58,11 +58,10 @@ Every figure in this table comes from run r38 unless another run is named.
 
 ### Open items of release 1.3
 
-- The release run r39 of commit `fecbeba` had not ended when this was written; release 1.2 remains the signed-off release until it passes.
 - The top's mutant draw with seed 3 catches 24 of 30 on the 1.3 locked testbench, under the bar of 26 (run r37). The register cases now in the bench catch three of release 1.2's survivors; the ones that stay are those of run r28, each with its worked case there (run r37 lists them).
 - In the patch's incremental route the detailed router twice wrote the Metal3 segment of the trunk net `chtrunk_2_2_net` as a single point and left the net open without a marker (runs r35 and r36). The patch now finds such a path on every net it routed and routes the net again, which closed it both times, and it fails if one stays. The router also moves the wires of about 50 nets that the patch did not edit (48 in run r38); they are routed, listed and checked, not held.
 - The channel clock trunks keep their double-width rule and stay on the router's layers. The global router's clock layer range reaches about 253 clock nets of this top, and with Metal5 to TopMetal2 its first global route took 1,581 s against 32 s and dropped the trunk rule. On extraction the rule gains nothing: the kit's extraction rules have one width per layer, and with the rule off each trunk was 11 to 27 ps faster. The layout with the rule still comes out better (channel skew 0.508 against up to 0.563 ns, fast hold +0.043 against -0.004 ns), only because the alignment's estimates credit the wider wire with one more delay cell per channel. So the rule stays in 1.3, and a layout without it needs the alignment's estimate of the trunks to match the extraction first (run r40).
-- The extra DRC rule sets and the strict antenna check ran on release 1.2's GDS (run r30), not on 1.3's.
+- The extra DRC rule sets (0 markers in 862 rules) and the strict antenna check (0 markers) ran once on run r38's GDS, the layout of the release run r39, outside `make signoff`.
 - The resizer counts antenna diodes as fanout, so the flow's own reports list the clock ports `ch_clk1` to `ch_clk3` over the fanout limit of 8; `signoff` counts diodes as capacitance only, and its `electrical` check passes. The patch no longer repairs fanout (run r36).
 - The bench's CPU time over its twelve runs is 40 to 43 s when the machine is loaded (note only).
 
@@ -149,7 +148,7 @@ Every figure in this table comes from run r24 unless another run is named.
 | Coverage | 90% of lines and branches | lines 98.7% (partition), 99.0% (top and patched top), branches 98.7% at all three | r24 |
 | Scan chains | every chain shifts | 2 partition chains of 1,371 flops; top chains 0 to 7 of 1,547 flops, 8 of 728, 9 of 157 | r24, `tests/scan_shift.sh` |
 
-Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1), `runs/r24-release-1.1.rst` (1.1) and `runs/r31-release-1.2.rst` (1.2), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, the second patch and sign-off in `runs/r29-top-1.2-patch.rst`, the rebuild with the two-pass patch, the recorded sign-off of both levels, the extra DRC rule sets and the strict antenna check in `runs/r30-top-1.2-two-pass-patch.rst`, and the release run in `runs/r31-release-1.2.rst`.
+Runs are recorded in `runs/`: `runs/runs.csv` holds the run table, `runs/signoff.csv` the recorded sign-off figures, and each run that decided something has a record. The release runs are in `runs/r15-release.rst` (1.0), `runs/r21-release-1.0.1.rst` (1.0.1), `runs/r24-release-1.1.rst` (1.1) and `runs/r31-release-1.2.rst` (1.2), the two attempts before release 1.0 in `runs/r13-release-attempts.rst`, the top's DRC with every extra rule set in `runs/r16-top-extra-drc.rst`, the mutant draws with seeds 2 and 3 in `runs/r17-mutant-draws.rst` and `runs/r20-mutant-draws.rst`, the analysis of their survivors and the bench cases that followed in `runs/r19-survivors.rst`, the ECO of release 1.1 with its sign-off in `runs/r22-eco.rst` and the patched top's DRC with every extra rule set in `runs/r23-eco-extra-drc.rst`, and its strict antenna check and the register-file test of `STATUS` bit 5 in `runs/r25-eco-checks.rst`. Release 1.2's band sizing is in `runs/r26-band-sizing.rst`, the first layout and sign-off of its top in `runs/r27-top-1.2.rst`, its mutant draws in `runs/r28-mutant-draws.rst`, the second patch and sign-off in `runs/r29-top-1.2-patch.rst`, the rebuild with the two-pass patch, the recorded sign-off of both levels, the extra DRC rule sets and the strict antenna check in `runs/r30-top-1.2-two-pass-patch.rst`, and the release run in `runs/r31-release-1.2.rst`. Release 1.3's reading of the 1.2 top, stage by stage, with the trace of `DRT-1010`, is in `runs/r32-apb-paths-1.2.rst`, its repeated-wire trials in `runs/r33-top-1.3-repeated-wires.rst`, the forced full reroute that measured M in `runs/r34-forced-full-reroute.rst`, its sign-offs in `runs/r35-top-1.3-first-signoff.rst`, `runs/r36-top-1.3-signoff.rst` and `runs/r38-top-1.3-record.rst`, its mutant draws in `runs/r37-mutant-draws-1.3-bench.rst`, the release run in `runs/r39-release-1.3.rst`, and the clock trunk study in `runs/r40-clock-trunk-layers.rst`.
 
 ### Open items of release 1.1
 
