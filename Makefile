@@ -80,5 +80,6 @@ early-acq_top: $(BUILD)/acq_top/synth.v
 	signoff run signoff/acq_top.toml -j $(NUM_THREADS) --early $< --out $(BUILD)/flow/early_acq_top
 
 include flow/backend.mk
+include mk/eco.mk
 include mk/checks.mk
 include mk/ci.mk

@@ -321,6 +321,28 @@ Triggers
 
 ``TRIG_OUT`` selects one channel, whose sweep starts are sent on ``trig_out_req``. Each sweep start raises ``trig_out_req`` if it is low and its acknowledge is low; otherwise it is dropped. ``trig_out_req`` falls when ``trig_out_ack`` rises.
 
+From release 1.4, ``TRIG_OUT`` bit 3 (``any``) sends the sweep starts of every channel instead. While bits 0 and 3 are both 1, a sweep start of any channel raises ``trig_out_req`` under the same rule, and bits 2:1 are ignored. With bit 3 at 0 the block behaves as release 1.3. The sweep starts are taken in the ``apb_clk`` domain, two to three ``apb_clk`` cycles after they leave the channel, and the table below gives the outcome where several events meet. A request is in flight while ``trig_out_req`` is high or the synchronized ``trig_out_ack`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Starts of several channels seen in the same ``apb_clk`` cycle, bit 3 set
+     - One request
+   * - A start of any channel while a request is in flight
+     - Dropped, whatever bit 3 holds
+   * - Bit 3 or bit 0 written while a request is in flight
+     - The request completes its handshake. The new value decides from the first start seen after the write completes.
+   * - Bit 0 at 0 with bit 3 at 1
+     - No request
+   * - ``apb_rst_n`` asserted while a request is in flight
+     - ``trig_out_req`` falls at once and ``TRIG_OUT`` returns to 0. An access whose setup phase falls in the first cycle after the reset is taken as usual, and a read of ``TRIG_OUT`` returns 0.
+   * - A channel stops while bit 3 is set
+     - It sends no further starts. A start that has already left it may still raise one request. The other channels are unaffected.
+   * - A channel restarts while bit 3 is set
+     - The restart raises no request by itself. Its next sweep start is sent as usual.
+
 A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when every one of those links has acknowledged it, or at once when there are none. A link acknowledges an event as soon as its channel side sees it, whether or not the channel is armed. The channel side takes the event through a two-stage synchronizer on its channel clock, so ``trig_in_ack`` rises no earlier than the second rising edge of each such channel's clock after ``trig_in_req`` rises, however slow that clock is. ``trig_in_ack`` falls after ``trig_in_req`` falls.
 
 A channel whose source is channel J starts a sweep on the sweep starts of channel J. These pass through the apb domain, and a start that arrives while the previous one is still in flight to that channel is dropped.
@@ -359,7 +381,9 @@ Global registers
      - ``TRIG_OUT``
      - RW
      - 0
-     - 0 enable, 2:1 source channel
+     - 0 enable, 2:1 source channel, 3 any channel (from release 1.4)
+
+``TRIG_OUT`` bit 3 is written under ``apb_pstrb[0]`` like the other bits of byte 0, so a write with that strobe low leaves it. Up to release 1.3 it reads 0 and ignores writes, so software that writes 0 there sees no change between releases.
 
 ``STATUS`` bits 0, 1, 2 and 3 are synchronized copies of channel state and lag it by a few cycles. After a system reset each channel shows stopped. From release 1.1, bit 5 is 1 while channel K runs and its trigger waits for an event. It is 0 while the channel is stopped or in reset, while it clears its banks, sweeps or reads out a tile, and whenever bit 1 reads 1. Bit 5 follows the trigger's state one ``ch_clkK`` cycle and two to three ``apb_clk`` cycles later. Each bit of a ``STATUS`` byte is synchronized on its own, so two bits that change together, such as bits 4 and 5 when a pending swap is applied at an arm, can be seen one read apart. Release 1.0 reads bit 5 as 0.
 

@@ -119,10 +119,10 @@ test-status-armed-fault:
 # insertion delays at the slow and fast corners, measured on the top
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top/final.gds $(TOP_VIEWS)
+handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top_eco/final.gds $(ECO_VIEWS)
 	rm -rf $(HANDOFF)
-	for block in acq_channel acq_top; do \
-	  source=$(BUILD)/$$block; \
+	for pair in acq_channel:acq_channel acq_top:acq_top_eco; do \
+	  block=$${pair%%:*}; source=$(BUILD)/$${pair#*:}; \
 	  mkdir -p $(HANDOFF)/$$block; \
 	  cp $$source/final.odb $$source/final.def $$source/final.gds $$source/final.v $$source/final_slow.spef \
 	    $$source/final_typ.spef $$source/final_fast.spef $(HANDOFF)/$$block/ || exit 1; \
@@ -130,8 +130,6 @@ handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top/final.
 	    $$source/views/$${block}_typ.lib $$source/views/$${block}_fast.lib $(HANDOFF)/$$block/ || exit 1; \
 	  cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/ || exit 1; \
 	done
-	for corner in slow fast; do \
-	  CORNER=$$corner $(MAKE) --no-print-directory check-clocks >> $(HANDOFF)/acq_top/insertion_delays.txt || \
-	    { cat $(HANDOFF)/acq_top/insertion_delays.txt; exit 1; }; \
-	done
+	$(MAKE) --no-print-directory eco-clocks > $(HANDOFF)/acq_top/insertion_delays.txt || \
+	  { cat $(HANDOFF)/acq_top/insertion_delays.txt; exit 1; }
 	@echo "handoff: wrote $(HANDOFF)"

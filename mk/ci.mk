@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function-channel ci-function-top test-x-after-reset test-split-counter test-latency test-def-wire-diff pictures signoff
+.PHONY: ci ci-function-channel ci-function-top ci-function-eco test-x-after-reset test-split-counter test-latency test-def-wire-diff pictures signoff
 
 # Run the checks that every landing must pass, each stage counted
 ci:
@@ -15,6 +15,9 @@ ci-function-channel:
 
 ci-function-top:
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_top
+
+ci-function-eco: eco-sources
+	signoff run signoff/acq_top-eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_top_eco
 
 # Run the project's own tests
 test-x-after-reset:
@@ -36,8 +39,10 @@ pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def $(BUILD)
 	EXTRA_LEFS=$(CURDIR)/$(BUILD)/acq_channel/views/acq_channel.lef \
 	  klayout -zz -rd def_file=$(BUILD)/acq_top/final.def -rd image=doc/images/acq_top_routed.png -rd size=1000 -r scripts/layout_image.py
 
-# Build both levels to GDS and sign off each, the channel first, then run the own checks and write the hand-off
-signoff: acq_channel-signoff acq_top-signoff
+# Build both levels to GDS and sign off each, the channel first, then the ECO top on the 1.3 top, run the
+# own checks and write the hand-off
+signoff: acq_channel-signoff acq_top-signoff acq_top_eco-signoff
 	$(MAKE) acq_top-wire-diff
 	$(MAKE) checks test-x-after-reset test-split-counter test-latency test-status-armed test-status-armed-fault
+	$(MAKE) eco-checks test-eco-cases
 	$(MAKE) handoff

@@ -21,6 +21,7 @@ stage() {
 
 stage ci-function-channel
 stage ci-function-top
+stage ci-function-eco
 stage acq_channel-place
 stage check-floorplan
 stage early-acq_channel

@@ -1,0 +1,19 @@
+--- a/rtl/top/apb_regs.sv
++++ b/rtl/top/apb_regs.sv
+@@ -258,10 +258,12 @@
+       trig_out_enable  <= 1'b0;
+       trig_out_channel <= 2'd0;
+       trig_out_any     <= 1'b0;
+-    end else if (local_write && global_page && global_index == TRIG_OUT_INDEX) begin
+-      trig_out_enable  <= written[0];
+-      trig_out_channel <= written[2:1];
+-      trig_out_any     <= written[3];
++    end else begin
++      if (local_write && global_page && global_index == TRIG_OUT_INDEX) begin
++        trig_out_enable  <= written[0];
++        trig_out_channel <= written[2:1];
++      end
++      if (local_write) trig_out_any <= written[3];
+     end
+   end
+ 
