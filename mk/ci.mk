@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function-channel ci-function-top ci-function-eco test-x-after-reset test-split-counter test-latency test-def-wire-diff pictures signoff
+.PHONY: pictures-eco ci ci-function-channel ci-function-top ci-function-eco test-x-after-reset test-split-counter test-latency test-def-wire-diff pictures signoff
 
 # Run the checks that every landing must pass, each stage counted
 ci:
@@ -38,6 +38,13 @@ pictures: $(BUILD)/acq_channel/place.odb $(BUILD)/acq_channel/final.def $(BUILD)
 	klayout -zz -rd def_file=$(BUILD)/acq_channel/final.def -rd image=doc/images/acq_channel_routed.png -rd size=600 -r scripts/layout_image.py
 	EXTRA_LEFS=$(CURDIR)/$(BUILD)/acq_channel/views/acq_channel.lef \
 	  klayout -zz -rd def_file=$(BUILD)/acq_top/final.def -rd image=doc/images/acq_top_routed.png -rd size=1000 -r scripts/layout_image.py
+
+# Draw the north band of the 1.3 top and the ECO region at its west end
+pictures-eco: $(BUILD)/acq_top/final.def $(BUILD)/acq_top_eco/final.def $(ECO_DIR)/edited_nets.txt $(ECO_DIR)/edits.tcl
+	EXTRA_LEFS=$(CURDIR)/$(BUILD)/acq_channel/views/acq_channel.lef \
+	  klayout -zz -rd band_def=$(BUILD)/acq_top/final.def -rd band_image=doc/images/acq_top_band.png \
+	  -rd eco_def=$(BUILD)/acq_top_eco/final.def -rd edited_nets=$(ECO_DIR)/edited_nets.txt -rd edits=$(ECO_DIR)/edits.tcl \
+	  -rd eco_image=doc/images/acq_top_eco_region.png -r scripts/eco_images.py
 
 # Build both levels to GDS and sign off each, the channel first, then the ECO top on the 1.3 top, run the
 # own checks and write the hand-off

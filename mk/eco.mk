@@ -104,9 +104,9 @@ acq_top_eco-signoff: $(BUILD)/acq_top_eco/final.gds acq_top-signoff
 ECO_CHECKS := $(BUILD)/checks_eco
 ECO_TOP := TOP_NETLIST=$(BUILD)/acq_top_eco/final.v
 
-.PHONY: eco-checks eco-flat-timing eco-clocks eco-floorplan eco-apb-loop eco-scan-shift eco-clock-stop eco-reset-release
+.PHONY: eco-checks eco-nets eco-flat-timing eco-clocks eco-floorplan eco-apb-loop eco-scan-shift eco-clock-stop eco-reset-release
 
-eco-checks: eco-flat-timing eco-clocks eco-floorplan eco-apb-loop eco-scan-shift eco-clock-stop eco-reset-release \
+eco-checks: eco-flat-timing eco-clocks eco-floorplan eco-apb-loop eco-nets eco-scan-shift eco-clock-stop eco-reset-release \
 	acq_top_eco-wire-diff
 
 eco-flat-timing:
@@ -140,6 +140,17 @@ eco-apb-loop:
 	OUT_DIR=$(CURDIR)/$(BUILD)/acq_top_eco STAGE=final SPEF=$(CURDIR)/$(BUILD)/acq_top_eco/final_slow.spef LOOP_TARGET=1.0 \
 	  SLACK_LIST=$(CURDIR)/$(ECO_CHECKS)/apb_loop_slack.txt \
 	  $(OPENROAD) -log $(ECO_CHECKS)/logs/apb_loop.log scripts/apb_loop.tcl
+
+# Slew, load and fanout of every tapped, rerouted and new net, and the new flop's checks, at both corners
+eco-nets:
+	@mkdir -p $(ECO_CHECKS)/logs
+	@for corner in slow fast; do \
+	  echo "eco nets: $$corner"; \
+	  CORNER=$$corner $(ECO_TOP) TOP_SPEF=$(BUILD)/acq_top_eco/final_$$corner.spef EDITS=$(ECO_DIR)/edits.tcl \
+	    $(STA) scripts/eco_nets.tcl > $(ECO_CHECKS)/logs/eco_nets_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^net  /,$$p' $(ECO_CHECKS)/logs/eco_nets_$$corner.log; grep "^FAIL" $(ECO_CHECKS)/logs/eco_nets_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 eco-scan-shift:
 	$(ECO_TOP) sh tests/scan_shift.sh

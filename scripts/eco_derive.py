@@ -220,7 +220,7 @@ def paddr(values, high, low):
 def find_net(evaluator, candidates, order, rule, what):
     wanted = target_table(order, rule)
     found = []
-    for net in candidates:
+    for net in sorted(candidates):
         leaves = evaluator.leaves(net)
         if leaves is None or not leaves <= set(order):
             continue
@@ -407,8 +407,9 @@ def main():
         best = None
         for net in anchors[anchor]:
             for tap in taps(net):
-                if best is None or distance(tap[2], here) < best[0]:
-                    best = (distance(tap[2], here), net, tap)
+                key = (distance(tap[2], here), net, tap[0], tap[1])
+                if best is None or key < best[0]:
+                    best = (key, net, tap)
         return best
 
     # Tie nets of unused spares stay, so a spare whose pins lie under one of them is hard to reach
@@ -597,15 +598,22 @@ def main():
         span = f", tap {tap_of[net][1]:.0f} um from its spare" if net in tap_of else ""
         lines.append(f"#   {net}: {' '.join(layers(net))}" + (f" (held: {' '.join(held)})" if held else "") + span)
     used = set(assignment.values())
-    lines.append("# Spares used and left per group")
+    lines.append("# Spares used of each group's kinds, the cells left out included")
+    everything = {}
+    for name in routed.cells:
+        match = re.match(r"spare_(\w+?)_(nand2|nor2|inv1|inv2|mux2|buf2|buf4|dfrbp)_(\d+)$", name)
+        if match:
+            everything.setdefault((match.group(1), match.group(2)), []).append(name)
     for group in GROUPS:
         counts = []
-        for (g, kind), cells in sorted(spares.items()):
+        for (g, kind), cells in sorted(everything.items()):
             if g != group:
                 continue
             taken = len([c for c in cells if c in used])
             counts.append(f"{kind} {taken}/{len(cells)}")
         lines.append(f"#   {group}: " + ", ".join(counts))
+    for cell in args.avoid:
+        lines.append(f"#   left out: {cell}")
     for gate, (group, kind, inputs) in logic.items():
         lines.append(f"#   {net_names[gate]}: {assignment[gate]}")
     text = "\n".join(lines) + "\n"

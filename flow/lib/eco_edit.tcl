@@ -69,6 +69,7 @@ proc eco_connect {inst_name pin net_name} {
   }
   $iterm connect $net
   $inst setDoNotTouch $flag
+  puts "eco_edit: $inst_name/$pin to $net_name, dont_touch [expr {$flag ? "cleared and set again" : "not set"}]"
   lappend ::edited $net_name
   count connections
 }

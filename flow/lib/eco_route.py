@@ -135,7 +135,7 @@ def hold(net, skip_rects):
                         continue
                     odb.dbSBox_create(swire, layer, *box, "NONE")
         # Copy the router's patches, which the path iterator leaves out
-        for layer_name, box in rects.get(net.getName(), []):
+        for layer_name, box in rects.get(net.getName().replace("\\", ""), []):
             odb.dbSBox_create(swire, odb_tech.findLayer(layer_name), *box, "NONE")
             patches += 1
         odb.dbWire_destroy(wire)
