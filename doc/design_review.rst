@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The review of the plan for release 1.2, which cuts the north band to about half its height, found the faults in rows A, and the review of the plan for release 1.3, which gives the top's APB paths a designed margin and a patch stage that routes only what it changes, found those in rows B. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
+The plan was reviewed against the requirements before design work began (rows DR). A second review of the revised plan found the faults in rows R2, whose fixes added the staging queue, the lost-beat map, the closure of trigger links during a stop and the restarting commit. A third review, of the plan for the releases after 1.0, found the faults in rows E, which concern the checks of the clock stop and the resets and the ECO that adds the armed bits to ``STATUS``. The review of the plan for release 1.2, which cuts the north band to about half its height, found the faults in rows A, and the review of the plan for release 1.3, which gives the top's APB paths a designed margin and a patch stage that routes only what it changes, found those in rows B. The review of the plan for release 1.4, which adds ``TRIG_OUT`` bit 3 to the routed 1.3 top by a metal-only ECO with its spare cells, found the faults in rows C. The change of release 1.1 itself was then reviewed by a reader who had no part in it and was given only the requirements and the change. That review found no functional fault, and its cases are in rows ECO. Each row is a failing case worked through the plan, with its severity, the fix or the reason for none, and the test or run that covers it. Run names are those of the top-level testbench (``+test=NAME``). At release 1.0 every testbench run named below passed at both levels in the release run (r15), as did the sign-off checks and the project's own scripts named in the last column. Rows E-1, E-2 and E-5 are covered in the release run of 1.0.1, and rows E-3 and E-4 by the sign-off of the patched top (r22), whose own release run is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,28 @@ The plan was reviewed against the requirements before design work began (rows DR
      - minor
      - :doc:`plan` gives the budget with both terms (about 9.8 to 10.1 ns), the targets at each stage, and the repeater spacing derived from Metal3's and Metal5's extracted values.
      - ``scripts/repeater_spacing.py`` on run r31's extraction; ``scripts/apb_loop.tcl`` at each stage
+   * - C-1
+     - The ``TRIG_OUT`` write enable (``local_write && global_page && global_index == TRIG_OUT_INDEX``) carries no strobe, which acts only through ``merge_bytes`` with the read value. A mux selected by the enable alone would set bit 3 on a write of 0x8 with ``apb_pstrb`` = 4'b0010, and one selected by ``apb_pstrb[0]`` alone on a write of 0x8 to channel 0's ``RUN``. ``equiv`` would fail and writes would no longer honour the strobes.
+     - serious
+     - The bit's mux is selected by a spare ``sg13g2_nand2_1`` of the enable net and the buffered ``apb_pstrb[0]``. Its output is low only for a strobed ``TRIG_OUT`` write, so the mux takes ``apb_pwdata[3]`` on A0 and holds the bit on A1 with no inverter.
+     - ECO cases ``trig_any_strobe`` (``triggers`` run), caught faults ``any_ignores_strobe`` and ``any_written_anywhere`` (``tests/eco_cases.sh``); ``equiv`` on the ECO top (run r43)
+   * - C-2
+     - ``prdata`` has +1.41 ns at sign-off against a target of +1.0 ns. An inverter and a NAND behind the channel return, with legs of 60 to 190 um to the spares, would add 0.42 to 0.83 ns at the slow corner, and nothing can be resized to pay it back. Spares of the ``ch0`` group, 730 um away, would add at least 2.2 ns.
+     - serious
+     - The read term joins the inverted global-page input of ``prdata[3]``'s next state (the term of ``ID`` and ``STATUS`` bit 3), which the edit list finds by its function, through an inverter and a NOR. The channel return keeps its path. ``prdata[3]`` had +1.690 ns on the 1.3 extraction before the list was fixed. Other groups' spares serve only the request's event OR, off the loop.
+     - ``scripts/apb_loop.tcl`` with its slack list on the 1.3 extraction (run r41) and on the ECO top (``make eco-apb-loop``, run r43)
+   * - C-3
+     - ``apb_pwdata[3]`` has no load in the west band, and its legs run on Metal5 with Via4 at their ends. A stock ECO destroys the whole wire of a net whose connections change, so the held layers would change.
+     - serious
+     - A tapped net keeps its whole 1.3 wire. Its branch is routed as a net of its own in a scratch session where every other net is held, and it starts on the driver's side of the wire on Metal1 to Metal3 (a point of the wire joined by a Via2, or the driver's output pin). The write data and strobe are tapped after their input buffers, because a port must meet a buffer before any logic. The edit list gives each tapped net's layers.
+     - The edit list (``build/acq_top_eco/eco/edits.tcl``); ``signoff`` frozen with the six held layers; the DEF wire comparison (``make acq_top_eco-wire-diff``), runs r42 and r43
+   * - C-4
+     - ``flow/acq_top/spares.tcl`` sets dont_touch on every spare gate and tie, and the flag is stored in the 1.3 database, so the first change of a spare gate's connection stops.
+     - serious
+     - The edit session clears the flag on each spare it connects, makes the change and sets it again. The import session sets every flag of the edited database again, since a DEF carries none.
+     - ``build/acq_top_eco/eco/edit.log`` and ``import.log`` (run r43)
+   * - C-5
+     - The spare flop is on no scan chain. In capture its unknown state reaches ``trig_out_req`` whenever the enable is 1 and the two event terms differ, and ``apb_prdata[3]`` on a ``TRIG_OUT`` read, so those patterns unload X, and the new gates can't be tested.
+     - minor
+     - :doc:`integration` names the flop, the two chain 8 flops it reaches and the gates that scan can't test.
+     - :doc:`integration`, Release 1.4

@@ -224,6 +224,31 @@ Abstract
    * - Keep-outs
      - The obstructions cover the outline on every layer from Metal1 to TopMetal2, apart from the pins, so no chip-level wire may cross the block
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``TRIG_OUT`` bit 3, ``any``, as specified in :doc:`interface`. With bits 0 and 3 set, a sweep start of any channel raises ``trig_out_req`` under the usual rule, and with bit 3 at 0 the block behaves as release 1.3. Software that writes 0 to bit 3 sees no change between releases.
+
+The change is a metal-only ECO on the routed 1.3 top, made with its spare cells. No cell is added, removed, moved or resized, and the partition, the pins, the outline, the clock trees and the base layers are those of 1.3. The new wires are drawn on Metal1 to Metal3 with Via1 and Via2, and Metal4, Via3 and every layer from Via4 up are unchanged, so the six upper masks of 1.3 (Via4 to TopMetal2) are reused. The ECO uses 15 spares and leaves the rest for later changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Left
+   * - ``spare_regs_*``
+     - four ``sg13g2_nand2_1``, three ``sg13g2_nor2_1``, both ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_dfrbp_1``
+     - one ``sg13g2_nor2_1``, both ``sg13g2_inv_2``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, one ``sg13g2_dfrbp_1``, and ``spare_regs_mux2_1``, whose output pin can't be reached without moving other nets' wires
+   * - ``spare_ch0_*``
+     - two ``sg13g2_nor2_1``, one ``sg13g2_nand2_1``, one ``sg13g2_inv_2`` (the OR of the four channels' sweep starts)
+     - 16 cells
+   * - ``spare_ch1_*`` to ``spare_ch3_*``
+     - none
+     - all 20 of each group
+
+The bit is held in ``spare_regs_dfrbp_1``, which is on no scan chain. In capture its state is unknown, and it reaches two flops of chain 8: ``trig_out_req``, whenever ``TRIG_OUT`` bit 0 is 1 and the selected channel's start differs from the OR of all starts, and ``apb_prdata[3]``, on a read of ``TRIG_OUT``. Patterns that capture such a state unload X from those flops, so mask them. Scan can't test the ECO's gates: ``spare_regs_nand2_0`` to ``spare_regs_nand2_3``, ``spare_regs_nor2_0``, ``spare_regs_nor2_2``, ``spare_regs_nor2_3``, ``spare_regs_inv1_0``, ``spare_regs_inv1_1``, ``spare_regs_mux2_0``, ``spare_ch0_nor2_2``, ``spare_ch0_nor2_3``, ``spare_ch0_nand2_0`` and ``spare_ch0_inv2_0``.
+
 Release 1.3
 -----------
 

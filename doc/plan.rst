@@ -461,6 +461,20 @@ The routed top is extracted and repaired in one session, which writes no databas
 
 The two sessions are needed because extraction rewrites the router's wires in its own session. It drops the router's patch shapes and turns each wire that ends on a partition pin into a path that the installed router reads back as a diagonal segment and refuses (``DRT-1010``, run r32). Routing every net again instead moved paths by up to 0.58 ns (run r34). A second pass runs the same two sessions on the patched block and, in a clean block, copies it unchanged.
 
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds ``TRIG_OUT`` bit 3 to the routed 1.3 top with its spare cells and changes only Metal1 to Metal3 with Via1 and Via2. The RTL change and the bench's cases are patches in ``eco/``, which ``make eco-sources`` applies to copies of ``rtl/`` and ``tb/`` under ``build/eco/src``. The patched RTL is synthesised with the top's script, and four stages turn the routed 1.3 top into the ECO top:
+
+#. ``scripts/eco_derive.py`` compares the two synthesised netlists, finds the one new register and the registers that read it (``trig_out_req`` and ``apb_prdata[3]``), and finds in the routed 1.3 netlist the nets that the new logic needs by their Boolean function over flop outputs and ports: each channel's start event, the ``TRIG_OUT`` address decode and write enable, an inverted read decision, the selected event of ``trig_out_req``'s next state and the inverted global-page term of ``apb_prdata[3]``'s. It maps the new logic onto spare kinds, assigns spare cells by the shortest total distance, and writes the edit list (``build/acq_top_eco/eco/edits.tcl``): new nets, spare pin connections, two pins moved to new nets, the tapped nets with their 1.3 layers, and the spares used per group.
+#. ``flow/lib/eco_edit.tcl`` applies the list to a fresh read of the routed 1.3 database. It clears dont_touch on each spare that it connects and sets it again, frees the wires of the ties that lose their load, and writes the edited DEF and the list of every net whose wires may change.
+#. ``flow/lib/eco_route.py`` routes the changed nets in a scratch session read from that DEF. Every other net is made special, with its wires and the router's patches as special wires, so the router sees them only as obstacles and can't move them. The two nets that lose a pin are routed again in full. A tapped net is held with its whole 1.3 wire, and its new pins are routed as a branch of their own, from a point of the wire on the driver's side on Metal1 to Metal3 (a pin drawn there, joined by a ``Via2_YX``) or else from the driver's output pin. Starting on the driver's side puts the branch's gates on the driver's diffusion before the upper layers are made, which the antenna rules need since no diode can be added. Routing is held to Metal1 to Metal3: with Metal4, a jump split the 700 um event leg's Metal3 and left 420 um of it on a gate alone at that step (run r42).
+#. ``scripts/eco_splice.py`` writes the routed nets' wires into the edited DEF, adds each branch to its tapped net's 1.3 wire with the joining via, and fails on any new wire outside Metal1 to Metal4 or Via1 to Via3. ``flow/lib/eco_import.tcl`` reads it back and sets the dont_touch flags again, and the final stage extracts it as for the 1.3 top.
+
+``make acq_top_eco-wire-diff`` compares the 1.3 and ECO DEFs and fails on any net that differs without being on the list, and ``signoff`` holds the six upper layers, the base layers, the placement and the clock tree through its ``[frozen]`` table.
+
+The logic uses no second multiplexer, because the output of the APB group's second ``sg13g2_mux2_1`` lies under held Metal2 with the next cell's output pin beside it on Metal1, and the router finds no legal way out of it (run r42). The request's event select is built from gates instead, as (selected start and not ``any``) or (any start and ``any``), using the flop's inverted output. The four starts are ORed in the ``ch0`` group, where their nets pass on the way to the other channels' links, and the OR comes back west on one 760 um unrepeated leg driven by an ``sg13g2_inv_2``, under the 800 um spacing of the band's repeaters. The read term is (``any`` and the ``TRIG_OUT`` decode and a read decision) and joins the global-page term of ``apb_prdata[3]``, which settles over 1 ns before the channel return, so the loop's slack is unchanged. The write data and strobe are tapped after their input buffers, since a port must meet a buffer before any logic, and the extra delay also keeps the new flop's hold positive at the fast corner.
+
 Scan
 ----
 

@@ -50,3 +50,6 @@ r36,6f849e9,both,1.3 top from the tree with far-sink leaf buffers and the lost-s
 r38,84bb946,both,1.3 top: r36 route patched again with slew and capacitance only; make -j2 signoff --record,1.412,0.000,0.048,0,0,325536,SIGNOFF PASS acq_channel (30) and acq_top (31); loop groups >= 1.412 ns at sign-off and move <= 0.001 ns in the patch; 63 nets routed by the patch; wire diff 61 all listed; top DEF 782b9f3e
 r40,fecbeba,acq_top,clock trunk layer range and wiring rule (copies of the flow from the tree of r33 trials 1 and 4),,,,0,0,,-clock Metal5-TopMetal2 reaches ~253 clock nets and took 1581 s for the first global route (stopped); rule off: trunk wire unchanged on extraction (one width per layer in the rules), one delay cell less per channel, skew up to 0.563 ns, fast hold -0.004 ns
 r39,fecbeba,both,release 1.3: clean clone and make -j2 signoff SIGNOFF_FLAGS=--release,1.412,0.000,0.048,0,0,325536,SIGNOFF PASS acq_channel (31) and acq_top (32) at the release bars; DEFs ebfdafb8 and 782b9f3e as r38; own checks pass; 3044 s; extra DRC 862 rules 0 markers and strict antenna 0 markers on r38 GDS
+r41,8134642,acq_top,1.4 ECO: 1.3 extraction read and edit list derived from the netlists,1.412,0.000,0.048,,,,prdata[3] +1.690 (global-page term +2.823); 16 new nets 44 connections 2 moved pins 10 taps 2 reroutes; 15 spares (11 regs 4 ch0); spare_regs_mux2_1 left out; derive made deterministic
+r42,8134642,acq_top,1.4 ECO: scratch-session routing attempts with every other net held,,,,,,,eight attempts: tapped nets rewritten; Via1 cut rules at taps; branches skipped with a first wire; mux2_1 output unreachable; port taps (port_buffers; hold -0.022; antenna 230); Metal4 jump antenna 374; far-side taps; patches not held (short _08163_/net7655)
+r43,8134642,acq_top-eco,1.4 ECO top: signoff --record,1.389,0.000,0.039,0,0,325536,SIGNOFF PASS acq_top-eco (32); frozen 13/13; 0 cells added removed moved resized; 56 nets rerouted all listed; APB groups >= 1.389; prdata[3] +1.688; own checks and ECO cases pass; strict antenna 0 markers; ECO DEF 4a59c7c2

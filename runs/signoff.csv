@@ -29,3 +29,18 @@ acq_top,setup_slack_ns,1.41192
 acq_top,synth_cells,11276
 acq_top,timed_endpoints,12904
 acq_top,wire_length_um,2.57324e+06
+acq_top-eco,bench_channel_msps,940.1
+acq_top-eco,bench_stop_ack_cycles,23
+acq_top-eco,cell_area_um2,325536
+acq_top-eco,core_area_um2,8.65059e+06
+acq_top-eco,die_area_um2,8.69751e+06
+acq_top-eco,excepted_endpoints,7688
+acq_top-eco,exceptions,16
+acq_top-eco,hold_slack_ns,0.038888
+acq_top-eco,max_delays_ns,8.51
+acq_top-eco,period_ns,8.51
+acq_top-eco,power_mw,153.274
+acq_top-eco,setup_slack_ns,1.38855
+acq_top-eco,synth_cells,11163
+acq_top-eco,timed_endpoints,12908
+acq_top-eco,wire_length_um,2.57738e+06

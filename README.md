@@ -10,22 +10,48 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-The signed-off release is **release 1.3**: commit `fecbeba`, release run r39, SIGNOFF PASS for the partition `acq_channel` (31 checks) and the top `acq_top` (32 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at both levels and every own check passing. It gives the top's APB paths a designed setup margin (repeated wires on the band's long nets, at least +1.41 ns in every APB endpoint group at sign-off) and a patch stage that routes only what it changes. The layouts repeat run r38's, whose figures `runs/signoff.csv` holds: partition DEF md5 `ebfdafb8...` (release 1.0's), top DEF md5 `782b9f3e...`. The function, the RTL and the outline of 8,697,508 um2 are those of release 1.2; the locked testbench gained the register cases that release 1.2 had kept as a patch. The hand-off is the 1.3 top with the 1.0 partition and the channels' insertion delays (`make handoff`). Releases 1.2 (commit `80951b5`, run r31) and 1.1 (commit `95403a9`, run r24) build from their own commits; their tables are kept below.
+The release under way is **release 1.4**, which adds `TRIG_OUT` bit 3 (`any`: the sweep starts of every channel on `trig_out_req`) to the 1.3 top by a metal-only ECO with its spare cells. The ECO top (`signoff/acq_top-eco.toml`) has SIGNOFF PASS in run r43 (32 checks, `--record`), with `frozen` holding the ports, base layers, placement, clock tree, pins, pin order, outline and the six upper layers Via4 to TopMetal2 of the 1.3 top. Its release run (r44) is the next step, and until it has passed the signed-off release stays **release 1.3** (commit `fecbeba`, run r39). The figures below are run r43's on the layout that `make` builds from the committed files (ECO final DEF md5 `4a59c7c2...`, 1.3 top `782b9f3e...`, partition `ebfdafb8...`).
 
-| 1.3 top against 1.2 | Release 1.2 (r31) | Release 1.3 (r38) |
-|---|---|---|
-| Setup, slow corner, through the partition's views | +0.099 ns (APB loop) | +1.412 ns (APB loop, `apb_paddr[2]` to `apb_prdata[1]`) |
-| APB endpoint groups at sign-off: `prdata`, `apb_pready`, `apb_pslverr`, bridges, register units | +0.099, +0.760, +0.948, +0.631, +0.315 ns | +1.412, +1.493, +1.635, +1.469, +1.413 ns |
-| Move of the APB groups in the patch stage | -0.20 to +0.54 ns (every net routed again) | at most 0.001 ns (63 nets routed) |
-| Flat setup at top registers, func, slow | +0.099 ns | +1.412 ns |
-| Flat setup across partition boundaries, func, slow | +0.278 ns | +1.522 ns |
-| Hold, fast corner (`signoff`; flat) | +0.058 ns; +0.054 ns | +0.048 ns; +0.050 ns |
-| Partitions on the top's tracks | two of four 0.24 um off in x, all 0.16 um off in y | all four on the 0.48 x 0.42 um tracks (29.76 um channels, 30.72 um west margin) |
-| Cell area, wire length (`signoff`) | 306,209 um2, 2,530,790 um | 325,536 um2, 2,573,237 um |
-| Power, workload run, typical corner | 158.74 mW (1.2 bench) | 153.27 mW (1.3 bench) |
-| `ch_clk` insertion at most, slow / fast; channel means within | 3.083 / 1.419 ns; 0.135 ns | 2.899 / 1.352 ns; 0.017 ns |
-| `disp_clk` insertion, skew; `apb_clk` skew (slow) | 1.559 ns, 0.100 ns; 0.360 ns | 1.738 ns, 0.295 ns; 0.491 ns |
-| Static IR drop, top | 0.50% | 0.51% |
+![ECO region](doc/images/acq_top_eco_region.png)
+
+*The ECO region at the west end of the band (run r43): the spares in use (strong blue), the new nets (magenta), the branches and rerouted nets (green), the 1.3 wires that the tapped nets keep (orange) and the removed tie wires (hatched). The band of the 1.3 top, with its groups, repeaters and spare groups told apart, is in `doc/images/acq_top_band.png`.*
+
+### Release 1.4
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added, removed, moved, resized (`signoff` goals, `frozen`) | none | 0, 0, 0, 0; `frozen` 13 of 13 | r43 |
+| Layers changed | Metal1 to Metal4 and Via1 to Via3 only | Metal1, Metal2, Metal3, Via1, Via2; Metal4, Via3 and Via4 to TopMetal2 unchanged | r43, `frozen` and the DEF comparison |
+| Nets rerouted (`nets_rerouted`) | at most the edit list's 56 | 56, every one on the list (`make acq_top_eco-wire-diff`) | r43 |
+| APB endpoint groups at sign-off: `prdata`, `apb_pready`, `apb_pslverr`, bridges, register units | at least +1.0 ns | +1.389, +1.467, +1.618, +1.464, +1.390 ns; `apb_prdata[3]` +1.688 ns | r43, `make eco-apb-loop` |
+| Every top path (`signoff` `setup_slack_ns`) | at least +0.5 ns | +1.389 ns | r43 |
+| Flat setup at top registers, `func` and `shift`, slow | at least +0.5 ns | +1.389 and +2.003 ns | r43, `make eco-flat-timing` |
+| Hold, both corners (`signoff`; flat) | no negative slack | +0.039 ns fast (the new flop from `apb_pwdata[3]`); flat +0.208 slow, +0.039 fast | r43 |
+| Recovery and removal, the new flop's reset included | no negative slack | flat +1.989 / +1.020 ns slow; new flop +14.839 / +3.997 ns slow, +17.630 / +1.515 ns fast | r43, `make eco-nets` |
+| Slew, capacitance and fanout of every tapped, rerouted and new net | within the limits | slew at most 1.568 ns (`_05573_`), fanout at most 7; `signoff` `electrical` passes | r43 |
+| `ch_clk` insertion; channels within; `disp_clk`; skew | as 1.3 within 4.6 ns, 0.3 ns, 2.7 ns, 0.6 ns | 2.899 ns slow, 1.352 ns fast; 0.016 ns; 1.738 ns; 0.508, 0.295 and 0.491 ns | r43, `make eco-clocks` |
+| Static IR drop, top | 1.0% | 0.51% | r43 |
+| Power, workload run, typical corner | (figure) | 153.27 mW | r43 |
+| DRC, LVS, antennas | clean | clean (main rules); strict antenna check 0 markers | r43 |
+| Function: bench, coverage, equivalence | every run passes; 90% lines and branches | 12 of 12 runs on the patched RTL and netlist (`gatesim`); lines 99.0%, branches 99.0%; `equiv` and `rtl` pass | r43 |
+| ECO cases seen failing on planted faults | each case | 12 faults, each caught by its case (`tests/eco_cases.sh`) | r43 |
+| Mutants of the patched top: default, seeds 2 and 3 | 26 of 30, 14 of 20 in control | default 29 and 19; seed 2 26 and 19; seed 3 **24** and 19 | r43 |
+
+The ECO uses 15 spares: 11 of the APB group (`spare_regs_*`) and 4 of the `ch0` group, which ORs the four channels' sweep starts off the APB loop. The edit list is derived by script from the 1.3 and patched netlists, and the routing holds every other net, the router's patches included, in a scratch session, so that no other net's wire changes (plan, section Metal-only ECO of release 1.4; runs r41 to r43).
+
+### Open items of release 1.4
+
+- The release run r44 has not run yet.
+- The locked testbench fails on the patched RTL in every run. Its register check writes `0xFFFF_FFFE` to `TRIG_OUT` and expects `0x6` back, which is release 1.3's register map (bit 3 reads 0). Release 1.4 makes bit 3 writable, as the specification asks, so the locked bench misstates the 1.4 function here. The patched bench (`eco/tb.patch`) merges `TRIG_OUT` with `0xF`, and its twelve runs pass on the patched RTL and the ECO netlist.
+- The top's mutant draw with seed 3 catches 24 of 30 on the patched RTL, under the bar of 26, as it did on the 1.3 RTL with the same six survivors (run r37). None is in the ECO's logic.
+- `spare_regs_mux2_1` can't be used: its output pin lies under held Metal2 with the next cell's output pin beside it, and the router finds no legal way out (run r42).
+- The kit's extra DRC sets ran on the ECO top's GDS outside `make signoff`, and the strict antenna check found no marker (run r43).
+- The delay that each tap adds was read from the slack lists before and after the ECO, not tap by tap before the edit list was fixed (run r41).
+- Carried from 1.3: the incremental router moves about 50 untouched nets in the 1.3 patch stage (listed and checked); the trunk wiring rule stays because the alignment's estimates credit it; the resizer counts antenna diodes as fanout in the flow's own reports; the bench's CPU time note.
+
+## Earlier releases
+
+Release 1.3 is commit `fecbeba`, release run r39: SIGNOFF PASS for `acq_channel` (31 checks) and `acq_top` (32 checks) at the release bars. It gives the top's APB paths a designed setup margin (repeated wires on the band's long nets) and a patch stage that routes only what it changes. The layouts are run r38's: partition DEF md5 `ebfdafb8...` (release 1.0's), top DEF md5 `782b9f3e...`. Releases 1.2 (commit `80951b5`, run r31) and 1.1 (commit `95403a9`, run r24) build from their own commits.
 
 ### Release 1.3
 
@@ -169,6 +195,8 @@ It runs, as counted stages, the `signoff` function checks (lock, design, bench, 
 
 `make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test and the register-file test of `STATUS` bit 5 with its fault), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). Release 1.1, whose top is the 1.0 top with an ECO, builds with `make signoff` from its own commit `95403a9`. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, or `STAGE=final SPEF=build/acq_top/final_slow.spef`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
+Release 1.4's ECO top is built by `make acq_top_eco-gds` and signed off by `make acq_top_eco-signoff` (`signoff/acq_top-eco.toml`), both part of `make signoff`. `make eco-sources` applies `eco/rtl.patch` and `eco/tb.patch` to copies of `rtl/` and `tb/` under `build/eco/src`, which `designs/acq_top-eco.json` reads; `rtl/` and `tb/` stay as locked. `make eco-edits` derives the edit list (`scripts/eco_derive.py`), `make eco-route` applies it to the routed 1.3 top and routes the changed nets with every other net held (`flow/lib/eco_edit.tcl`, `flow/lib/eco_route.py`, `scripts/eco_splice.py`, `flow/lib/eco_import.tcl`), `make eco-checks` runs the own checks on the ECO top (flat timing, clocks, floorplan, APB loop at 1.0 ns, the ECO's nets, scan shift, clock stop, reset release and the DEF comparison against the 1.3 top), and `make test-eco-cases` runs the ECO's bench cases against the planted faults in `eco/faults/`. CI runs the patched RTL's function checks as the stage `ci-function-eco`. `make pictures-eco` draws the band and the ECO region. The hand-off is the ECO top with the 1.0 partition.
+
 The top's flow has a patch stage after detailed routing, in two sessions a pass. `flow/lib/patch_find.tcl` extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew and capacitance (with 30% to spare), setup (to 1.0 ns) and hold on the extracted parasitics, and writes what changed as an edit list. `flow/lib/patch_apply.tcl` applies the list to a fresh read of the routed block with every other cell locked, puts the fill back wherever no new cell landed, routes only the edited nets, and lists every net it routed in `reports/patch_routed_nets.txt`. A second pass does the same on the patched block and copies it when it is clean. `make acq_top-wire-diff`, part of `make signoff`, lists the nets whose wires differ between the detailed route and the final DEF (`scripts/def_wire_diff.py`, with its self-test in CI) and fails on any that the patch did not list. `scripts/apb_loop.tcl` reports each APB endpoint group stage by stage, and `scripts/repeater_spacing.py` measures the layers' resistance and capacitance on an extraction and derives the repeater spacing (the plan, section APB read loop).
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off, which the project does not change or wrap), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`.
@@ -180,6 +208,7 @@ Tools that the project needs, all used where they are installed: the `signoff` c
 | `rtl/` | SystemVerilog: `common/` wrappers and sizes, `channel/` the partition, `top/` the top |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | the project's own tests and planted faults, and the DEF comparison's test inputs |
+| `eco/` | release 1.4's RTL and bench patches and the planted faults of its bench cases |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`lib/`) and per-block setup, floorplan, groups, spare cells, clock and trunk rule files |
 | `scripts/` | scan stitching, floorplan checks, flat timing, clock report, APB loop report, repeater spacing, DEF comparison, forced full reroute, layout picture |
