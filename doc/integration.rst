@@ -117,7 +117,7 @@ The sample ports assume that each deserializer launches its data with the same i
 Channel clock insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r38, the signed-off 1.3 layout, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
+Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r38, the 1.3 layout, measured by ``scripts/clock_report.tcl``). The 1.4 ECO top changes no clock net, and its figures are the same within 1 ps (run r43). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +203,9 @@ Chains ``0`` to ``7`` hold 1,547 or 1,548 flops (176 or 177 of them in the top),
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). The 1.3 top measured 0.51% (run r38). That leaves the rest of the 3% for the chip's grid up to the block's straps.
+The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). The 1.3 top measured 0.51% (run r38), as does the 1.4 ECO top (run r43). That leaves the rest of the 3% for the chip's grid up to the block's straps.
 
-The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) 158.7 mW in release 1.2 (run r30) and 153.3 mW in release 1.3 (run r38), from the sign-off power analysis. The 1.3 testbench's workload gives each partition 32.7 mW (33.9 mW with the 1.2 bench), and the top's own logic and clock trees take the rest.
+The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) 158.7 mW in release 1.2 (run r30) and 153.3 mW in releases 1.3 and 1.4 (runs r38 and r43), from the sign-off power analysis. The 1.3 testbench's workload gives each partition 32.7 mW (33.9 mW with the 1.2 bench), and the top's own logic and clock trees take the rest.
 
 Abstract
 --------

@@ -92,6 +92,8 @@ The loop groups lose up to 26 ps and ``apb_prdata[3]`` 2 ps: the taps load ``_08
 
 Every tapped, rerouted and new net is within the slew limit of 2.507 ns and the fanout of 8 at both corners (``make eco-nets``, ``ECO_NETS PASS: 28 nets``). The highest slews are ``_05573_`` 1.568 ns, ``net5936`` 0.779 ns, ``_08163_`` 0.770 ns, ``_08192_`` 0.727 ns and the 760 um leg ``eco_event_none`` 0.552 ns (slow). ``signoff`` ``electrical`` judges the capacitance of every net and passes. The check was seen failing with ``SLEW_LIMIT=0.5`` (``ECO_NETS FAIL``, five nets over).
 
-Own checks on the ECO top all pass (``make eco-checks``): flat timing in both modes and corners, the clock report at both corners, the top floorplan, the APB loop at 1.0 ns, the scan shift of every chain (chain 8 still 736 flops), the clock stop and the reset release on the netlists, and the DEF wire comparison. ``tests/eco_cases.sh`` passes, each of its 12 planted faults caught by its named case (``ECO_CASES PASS``, 185 s). The kit's strict antenna deck found no marker on the ECO top's GDS (``ANTENNA_STRICT PASS: 0 markers``).
+Own checks on the ECO top all pass (``make eco-checks``): flat timing in both modes and corners, the clock report at both corners, the top floorplan, the APB loop at 1.0 ns, the scan shift of every chain (chain 8 still 736 flops), the clock stop and the reset release on the netlists, and the DEF wire comparison. ``tests/eco_cases.sh`` passes, each of its 12 planted faults caught by its named case (``ECO_CASES PASS``, 185 s). The kit's strict antenna deck found no marker on the ECO top's GDS (``ANTENNA_STRICT PASS: 0 markers``), and ``signoff`` with the extra DRC sets (a copy of the configuration on this GDS, ``--only drc``) ran 862 KLayout rules with no marker in 1,989 s, density not checked.
 
 Mutant draws on the patched RTL with the patched bench: the default draw 29 of 30 and 19 of 20 (in this run), seed 2 26 of 30 and 19 of 20, seed 3 24 of 30 and 19 of 20 (under the bar of 26, as for the 1.3 RTL, whose seed 3 draw leaves the same six survivors). No survivor is in the ECO's logic.
+
+The locked testbench was also run on the patched RTL before ``eco/tb.patch`` existed (``signoff run signoff/acq_top-eco.toml --only lock,design,bench``). All twelve runs failed at its register check, which writes ``0xFFFF_FFFE`` to ``TRIG_OUT`` and expects ``0x6`` back (``MISMATCH read of 0x008 gave 0000000e, expected 00000006``). That is release 1.3's map, in which bit 3 ignores writes, so the locked bench can't pass on an RTL that implements bit 3. The patched bench merges ``TRIG_OUT`` with ``0xF`` and passes on the patched RTL and on the ECO netlist.

@@ -53,3 +53,4 @@ r39,fecbeba,both,release 1.3: clean clone and make -j2 signoff SIGNOFF_FLAGS=--r
 r41,8134642,acq_top,1.4 ECO: 1.3 extraction read and edit list derived from the netlists,1.412,0.000,0.048,,,,prdata[3] +1.690 (global-page term +2.823); 16 new nets 44 connections 2 moved pins 10 taps 2 reroutes; 15 spares (11 regs 4 ch0); spare_regs_mux2_1 left out; derive made deterministic
 r42,8134642,acq_top,1.4 ECO: scratch-session routing attempts with every other net held,,,,,,,eight attempts: tapped nets rewritten; Via1 cut rules at taps; branches skipped with a first wire; mux2_1 output unreachable; port taps (port_buffers; hold -0.022; antenna 230); Metal4 jump antenna 374; far-side taps; patches not held (short _08163_/net7655)
 r43,8134642,acq_top-eco,1.4 ECO top: signoff --record,1.389,0.000,0.039,0,0,325536,SIGNOFF PASS acq_top-eco (32); frozen 13/13; 0 cells added removed moved resized; 56 nets rerouted all listed; APB groups >= 1.389; prdata[3] +1.688; own checks and ECO cases pass; strict antenna 0 markers; ECO DEF 4a59c7c2
+r44,5bc057f,all,release 1.4: clean clone and make -j2 signoff SIGNOFF_FLAGS=--release,1.389,0.000,0.039,0,0,325536,SIGNOFF PASS acq_channel (31) acq_top (32) acq_top-eco (33) at the release bars; DEFs ebfdafb8 782b9f3e 4a59c7c2 as r38 and r43; own checks and ECO cases pass; 4997 s

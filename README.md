@@ -10,13 +10,15 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-The release under way is **release 1.4**, which adds `TRIG_OUT` bit 3 (`any`: the sweep starts of every channel on `trig_out_req`) to the 1.3 top by a metal-only ECO with its spare cells. The ECO top (`signoff/acq_top-eco.toml`) has SIGNOFF PASS in run r43 (32 checks, `--record`), with `frozen` holding the ports, base layers, placement, clock tree, pins, pin order, outline and the six upper layers Via4 to TopMetal2 of the 1.3 top. Its release run (r44) is the next step, and until it has passed the signed-off release stays **release 1.3** (commit `fecbeba`, run r39). The figures below are run r43's on the layout that `make` builds from the committed files (ECO final DEF md5 `4a59c7c2...`, 1.3 top `782b9f3e...`, partition `ebfdafb8...`).
+The signed-off release is **release 1.4**: commit `5bc057f`, release run r44, SIGNOFF PASS for the partition `acq_channel` (31 checks), the 1.3 top `acq_top` that is the ECO's start (32 checks) and the ECO top `acq_top-eco` (33 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at every level and every own check passing. Release 1.4 adds `TRIG_OUT` bit 3 (`any`: the sweep starts of every channel on `trig_out_req`) to the 1.3 top by a metal-only ECO with its spare cells. `frozen` holds the ECO top's ports, base layers, placement, clock tree, pins, pin order and outline to the 1.3 top's and its six upper layers, Via4 to TopMetal2, so only Metal1 to Metal3, Via1 and Via2 change. The layouts repeat the recorded runs: partition DEF md5 `ebfdafb8...` (release 1.0's), 1.3 top `782b9f3e...` (run r38), ECO top `4a59c7c2...` (run r43). The hand-off is the ECO top with the 1.0 partition and the channels' insertion delays (`make handoff`). Releases 1.3 (commit `fecbeba`, run r39), 1.2 (commit `80951b5`, run r31) and 1.1 (commit `95403a9`, run r24) build from their own commits.
 
 ![ECO region](doc/images/acq_top_eco_region.png)
 
-*The ECO region at the west end of the band (run r43): the spares in use (strong blue), the new nets (magenta), the branches and rerouted nets (green), the 1.3 wires that the tapped nets keep (orange) and the removed tie wires (hatched). The band of the 1.3 top, with its groups, repeaters and spare groups told apart, is in `doc/images/acq_top_band.png`.*
+*The ECO region at the west end of the band (runs r43 and r44): the spares in use (strong blue), the new nets (magenta), the branches and rerouted nets (green), the 1.3 wires that the tapped nets keep (orange) and the removed tie wires (hatched). The band of the 1.3 top, with its groups, repeaters and spare groups told apart, is in `doc/images/acq_top_band.png`.*
 
 ### Release 1.4
+
+Every figure in this table comes from run r43, which the release run r44 repeats exactly.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +34,7 @@ The release under way is **release 1.4**, which adds `TRIG_OUT` bit 3 (`any`: th
 | `ch_clk` insertion; channels within; `disp_clk`; skew | as 1.3 within 4.6 ns, 0.3 ns, 2.7 ns, 0.6 ns | 2.899 ns slow, 1.352 ns fast; 0.016 ns; 1.738 ns; 0.508, 0.295 and 0.491 ns | r43, `make eco-clocks` |
 | Static IR drop, top | 1.0% | 0.51% | r43 |
 | Power, workload run, typical corner | (figure) | 153.27 mW | r43 |
-| DRC, LVS, antennas | clean | clean (main rules); strict antenna check 0 markers | r43 |
+| DRC, LVS, antennas | clean | clean (main rules); every extra DRC set (862 rules) and the strict antenna check clean on the same GDS | r43 |
 | Function: bench, coverage, equivalence | every run passes; 90% lines and branches | 12 of 12 runs on the patched RTL and netlist (`gatesim`); lines 99.0%, branches 99.0%; `equiv` and `rtl` pass | r43 |
 | ECO cases seen failing on planted faults | each case | 12 faults, each caught by its case (`tests/eco_cases.sh`) | r43 |
 | Mutants of the patched top: default, seeds 2 and 3 | 26 of 30, 14 of 20 in control | default 29 and 19; seed 2 26 and 19; seed 3 **24** and 19 | r43 |
@@ -41,11 +43,10 @@ The ECO uses 15 spares: 11 of the APB group (`spare_regs_*`) and 4 of the `ch0` 
 
 ### Open items of release 1.4
 
-- The release run r44 has not run yet.
 - The locked testbench fails on the patched RTL in every run. Its register check writes `0xFFFF_FFFE` to `TRIG_OUT` and expects `0x6` back, which is release 1.3's register map (bit 3 reads 0). Release 1.4 makes bit 3 writable, as the specification asks, so the locked bench misstates the 1.4 function here. The patched bench (`eco/tb.patch`) merges `TRIG_OUT` with `0xF`, and its twelve runs pass on the patched RTL and the ECO netlist.
 - The top's mutant draw with seed 3 catches 24 of 30 on the patched RTL, under the bar of 26, as it did on the 1.3 RTL with the same six survivors (run r37). None is in the ECO's logic.
 - `spare_regs_mux2_1` can't be used: its output pin lies under held Metal2 with the next cell's output pin beside it, and the router finds no legal way out (run r42).
-- The kit's extra DRC sets ran on the ECO top's GDS outside `make signoff`, and the strict antenna check found no marker (run r43).
+- The kit's extra DRC sets (862 rules, no marker, 1,989 s, density not checked) and the strict antenna check (no marker) ran once on run r43's GDS of the ECO top, outside `make signoff`.
 - The delay that each tap adds was read from the slack lists before and after the ECO, not tap by tap before the edit list was fixed (run r41).
 - Carried from 1.3: the incremental router moves about 50 untouched nets in the 1.3 patch stage (listed and checked); the trunk wiring rule stays because the alignment's estimates credit it; the resizer counts antenna diodes as fanout in the flow's own reports; the bench's CPU time note.
 
@@ -55,7 +56,7 @@ Release 1.3 is commit `fecbeba`, release run r39: SIGNOFF PASS for `acq_channel`
 
 ### Release 1.3
 
-Every figure in this table comes from run r38, which the release run r39 repeats exactly, unless another run is named.
+Every figure in this table comes from run r38, which the release runs r39 and r44 repeat exactly, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
