@@ -17,3 +17,5 @@ Run ``r44`` is the release run of commit ``5bc057f``: a clean clone beside the l
 The DEFs are those of the recorded runs: partition ``ebfdafb8...`` (release 1.0's), 1.3 top ``782b9f3e...`` (run r38) and ECO top ``4a59c7c2...`` (run r43). ``lock``, ``goals``, ``faults`` and ``record`` pass at every level, ``record`` against runs r38 and r43. The ECO top's ``frozen`` check passes against the 1.3 top built in the same run. Every own check passed, with the same figures as runs r38 and r43.
 
 The kit's extra DRC sets and the strict antenna check did not run in the release run. They ran once on run r43's GDS of the same layout (run r43).
+
+CI (``.ci/run`` with an empty ``HOME``) on a clean clone of commit ``0f870fd``, which adds only the records and the README to the release commit, passed 13 stages, the new ``ci-function-eco`` among them, in 937 s, under the 20 minute target.

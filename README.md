@@ -33,7 +33,7 @@ Every figure in this table comes from run r43, which the release run r44 repeats
 | Slew, capacitance and fanout of every tapped, rerouted and new net | within the limits | slew at most 1.568 ns (`_05573_`), fanout at most 7; `signoff` `electrical` passes | r43 |
 | `ch_clk` insertion; channels within; `disp_clk`; skew | as 1.3 within 4.6 ns, 0.3 ns, 2.7 ns, 0.6 ns | 2.899 ns slow, 1.352 ns fast; 0.016 ns; 1.738 ns; 0.508, 0.295 and 0.491 ns | r43, `make eco-clocks` |
 | Static IR drop, top | 1.0% | 0.51% | r43 |
-| Power, workload run, typical corner | (figure) | 153.27 mW | r43 |
+| Power, workload run, typical corner | no limit (as 1.3: 153.27 mW) | 153.27 mW | r43 |
 | DRC, LVS, antennas | clean | clean (main rules); every extra DRC set (862 rules) and the strict antenna check clean on the same GDS | r43 |
 | Function: bench, coverage, equivalence | every run passes; 90% lines and branches | 12 of 12 runs on the patched RTL and netlist (`gatesim`); lines 99.0%, branches 99.0%; `equiv` and `rtl` pass | r43 |
 | ECO cases seen failing on planted faults | each case | 12 faults, each caught by its case (`tests/eco_cases.sh`) | r43 |
