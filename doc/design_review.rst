@@ -25,7 +25,7 @@ The plan was reviewed against the requirements before design work began (rows DR
    * - DR-3
      - A disp reset while channel 2 is stopped with its clock off and its FIFO empty at pointer 5. The read side clears to 0, syncs 5 again from the frozen write side and sends 5 stale words. With the clock running, the write side resumed in the middle of a packet.
      - serious
-     - After a disp reset the read side loads its pointer from the settled write-pointer synchronizer. The write side writes nothing during the disp reset and for 8 cycles after, and abandons its open packet.
+     - After a disp reset the read side loads its pointer from the settled write-pointer synchronizer. The write side writes nothing during the disp reset and for 15 cycles after, and abandons its open packet in the first 8.
      - ``resets`` run, disp reset with one channel stopped and another sending a tile, stream checked word by word
    * - DR-4
      - Clearing ``RUN`` with the ADC request low raised ``adc_stop_ack`` unasked, and toggling ``RUN`` during an ADC stop dropped the acknowledge under a steady request.

@@ -83,7 +83,7 @@ Clocks
      - system controller
      - west edge
 
-The six clocks are asynchronous to each other, and the block needs no phase relation between them. ``disp_clk`` and ``apb_clk`` must run whenever the block is in use. A channel clock may stop only while its ``adc_stop_ack[K]`` is high, as the ADC stop handshake below allows. While a channel is stopped by ``RUN`` its clock must keep running, because its restart is decided on that clock. In scan shift you drive every clock pin with the 25 MHz tester clock.
+The six clocks are asynchronous to each other, and the block needs no phase relation between them. Every rule and figure here holds with ``disp_clk`` and ``apb_clk`` at their rated frequencies and each channel clock at or below 117.5 MHz. ``disp_clk`` and ``apb_clk`` must run whenever the block is in use. A channel clock may stop while its channel is stopped: by its ADC once ``adc_stop_ack[K]`` is high, as the handshake below allows, or by ``RUN``. A channel stopped by ``RUN`` restarts once ``RUN`` is 1 and its clock runs. In scan shift you drive every clock pin with the 25 MHz tester clock.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -169,7 +169,7 @@ The block has two reset pins, both active low, asserted asynchronously and relea
    * - Reset
      - What it does at the ports
    * - ``apb_rst_n`` alone
-     - Resets the APB slave, the register file and the trigger router, and stops all four channels, whose resets are released only while their clocks run. ``apb_pready``, ``trig_in_ack`` and ``trig_out_req`` are 0 during the reset. An APB transfer whose setup phase comes during the reset is held with wait states until the apb domain leaves reset. An open packet of each channel is cut, and every channel stays stopped until software sets its ``RUN`` bit.
+     - Resets the APB slave, the register file and the trigger router, and stops all four channels, whose resets are released only while their clocks run. ``apb_pready``, ``trig_in_ack``, ``trig_out_req`` and ``adc_stop_ack`` are 0 during the reset. An ``adc_stop_ack[K]`` whose request is still high rises again once ``ch_clkK`` runs after the reset. An APB transfer whose setup phase comes during the reset is held with wait states and completes on the fifth rising edge of ``apb_clk`` after ``apb_rst_n`` rises. An open packet of each channel is cut, and every channel stays stopped until software sets its ``RUN`` bit.
    * - ``disp_rst_n`` alone
      - Resets the stream arbiter and the read side of every tile FIFO. ``axis_tvalid`` is 0 during the reset, and packets in flight on the stream are lost. The channels keep acquiring, and their registers and ``RUN`` bits are kept.
    * - Channel restart

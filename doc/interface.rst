@@ -153,7 +153,7 @@ Ports of ``acq_top``
 Clocks and resets
 -----------------
 
-Every clock is asynchronous to every other. Each domain has one reset, asserted asynchronously and released on that domain's clock.
+Every clock is asynchronous to every other. Every rule and figure here holds with ``disp_clk`` and ``apb_clk`` at their rated frequencies and each channel clock at or below 117.5 MHz. Each domain has one reset, asserted asynchronously and released on that domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +173,11 @@ Every clock is asynchronous to every other. Each domain has one reset, asserted 
 
 ``apb_rst_n`` is the system reset. It also asserts the four channel resets, which are released only while their clocks run. ``disp_rst_n`` resets the disp domain alone. The channel controller is reset only by ``apb_rst_n``, so that a restart does not reset the sequence that drives it.
 
-Each domain leaves reset on the third rising edge of its clock after its reset input rises. Channel K's controller, which is reset only by ``apb_rst_n``, leaves on the second edge of ``ch_clkK``. The apb domain's reset input is ``apb_rst_n``, and an APB transfer whose setup phase comes earlier is held with wait states until then.
+Each domain leaves reset on the third rising edge of its clock after its reset input rises. Channel K's controller, which is reset only by ``apb_rst_n``, leaves on the second edge of ``ch_clkK``. The apb domain's reset input is ``apb_rst_n``, and an APB transfer whose setup phase comes earlier is held with wait states and completes on the fifth rising edge of ``apb_clk`` after ``apb_rst_n`` rises.
 
-While ``test_mode`` is 1, every reset synchronizer passes its reset input straight through, so that the tester controls each asynchronous reset. Each domain then leaves reset as its reset input rises, and an APB transfer held over the apb reset completes three ``apb_clk`` cycles sooner than in functional mode. A channel restart's hold then no longer reaches the partition, whose reset is ``apb_rst_n`` alone. Every clock gate passes its clock while ``test_mode`` is 1. ``test_mode`` changes only while both resets are asserted or the block is idle.
+While ``test_mode`` is 1, every reset synchronizer passes its reset input straight through, so that the tester controls each asynchronous reset. Each domain then leaves reset as its reset input rises, and an APB transfer held over the apb reset completes on the second edge. A channel restart's hold then no longer reaches the partition, whose reset is ``apb_rst_n`` alone. Every clock gate passes its clock while ``test_mode`` is 1. ``test_mode`` changes only while both resets are asserted or the block is idle.
 
-No port accepts a transfer while the logic behind it is in reset. During the apb reset ``apb_pready``, ``trig_in_ack`` and ``trig_out_req`` are 0. During the disp reset ``axis_tvalid`` is 0. While channel K is stopped or in reset its samples are discarded, its bridge answers with PSLVERR, and triggers routed to it are discarded.
+No port accepts a transfer while the logic behind it is in reset. During the apb reset ``apb_pready``, ``trig_in_ack``, ``trig_out_req`` and ``adc_stop_ack`` are 0. An ``adc_stop_ack[K]`` whose request is still high rises again once ``ch_clkK`` runs after the reset. During the disp reset ``axis_tvalid`` is 0. While channel K is stopped or in reset its samples are discarded, its bridge answers with PSLVERR, and triggers routed to it are discarded.
 
 Channel operation
 -----------------
@@ -189,14 +189,14 @@ Every count below advances on valid cycles only. A cycle with ``smpK_valid`` low
 Trigger
 ~~~~~~~
 
-With the rising slope, a sample below ``LEVEL_LOW`` primes the trigger and a primed sample above ``LEVEL_HIGH`` fires it. With the falling slope, a sample above ``LEVEL_HIGH`` primes it and a primed sample below ``LEVEL_LOW`` fires it. Lanes are taken in order, so a prime in lane 2 lets lane 5 of the same cycle fire. The primed state carries from cycle to cycle, is cleared when the channel arms, and is only updated while the channel is armed. The first firing lane of an armed channel starts a sweep in that cycle.
+With the rising slope, a sample below ``LEVEL_LOW`` primes the trigger and a primed sample above ``LEVEL_HIGH`` fires it. With the falling slope, a sample above ``LEVEL_HIGH`` primes it and a primed sample below ``LEVEL_LOW`` fires it. Lanes are taken in order, so a prime in lane 2 lets lane 5 of the same cycle fire. The lane that primes the trigger can't fire it; a later lane can. The primed state carries from cycle to cycle, is cleared when the channel arms, and is only updated while the channel is armed. The first firing lane of an armed channel starts a sweep in that cycle.
 
 With an external or channel source, the channel ignores its own levels and starts a sweep in the first valid cycle in which a routed trigger event is present while it is armed. The sweep header then reports lane 15.
 
 Sweep
 ~~~~~
 
-A sweep is 128 columns of ``D`` valid cycles, where ``D = TIMEBASE.decimation + 1`` and a field value of 0 is taken as 1. Column 0 starts with the cycle that fires the trigger, and all lanes of that cycle belong to column 0, including those before the firing lane. For each column the channel records the minimum and the maximum sample, tests every sample against the column's mask limits, and counts every sample into the density tile.
+A sweep is 128 columns of ``D`` valid cycles, where ``D = TIMEBASE.decimation + 1`` and a field value of 0 is taken as 1. Column 0 starts with the cycle that fires the trigger, and all lanes of that cycle belong to column 0, including those before the firing lane. For each column the channel records the minimum and the maximum sample, tests every sample against the column's mask limits, and counts every sample into the density tile. After a sweep that does not end its tile, the channel arms again at once, so the next valid cycle can start the next sweep.
 
 A sample fails the mask test when it is above the column's upper limit or below its lower limit. Fails are counted only while ``TILE.mask_enable`` is 1. The count covers the whole sweep.
 
@@ -216,7 +216,7 @@ Mask template
 
 The mask SRAM holds two halves of 128 columns. Word ``c`` of a half holds the lower limit of column ``c`` in bits 7:0 and the upper limit in bits 15:8. The lanes read the half in use. APB writes always go to the other half, the one not committed (see ``MASK_DATA``).
 
-The half in use is part of the committed configuration. A commit that changes only ``TILE.mask_half`` leaves the tile running and is pending until the channel next arms, when the new half takes effect before column 0 is read. While it is pending, ``STATUS`` shows it and ``MASK_DATA`` writes complete with PSLVERR. Mask contents survive a channel restart, and are undefined after power-up until written.
+The half in use is part of the committed configuration. A commit that changes only ``TILE.mask_half`` leaves the tile running and is pending until the channel next arms, when the new half takes effect before column 0 is read. A channel that is already armed applies the swap at its next arm, after the sweep that its next trigger starts. A commit that also changes other fields leaves the new half pending in the same way until the arm after its clear. A commit back to the half in use before the arm cancels the pending swap. While a swap is pending, ``STATUS`` shows it and ``MASK_DATA`` writes complete with PSLVERR. Mask contents survive a channel restart and a system reset, and are undefined after power-up until written.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -278,10 +278,10 @@ Tile packet (``axis_tuser[0]`` = 1)
      - Hits dropped from this tile
    * -
      - 47:32
-     - Sweeps in the tile, ``TILE.sweeps + 1``
+     - Sweeps in the tile, ``TILE.sweeps + 1``, modulo 65536
    * -
      - 63:48
-     - Tile number since the channel's reset release, modulo 65536. A dropped tile also counts
+     - Tile number since the channel's reset release, modulo 65536. A tile takes its number when its readout starts, and keeps it if its packet is then cut or lost. A tile that a commit drops before its readout takes none
    * - data ``8c+k`` (0 to 1023)
      - ``8j+7:8j``
      - Count of column ``c``, row ``8k+j``
@@ -293,9 +293,9 @@ Cut packets
 
 A stop, a configuration commit that restarts the channel, or a reset can end a packet early. The packet then ends with one extra beat that has ``axis_tlast`` and ``axis_tuser[1]`` set.
 
-* When the channel cuts its own packet, for a stop or a commit, every beat still in the staging queue is discarded. A packet whose header has already entered the tile FIFO is closed with a cut beat: for a sweep it is a closing beat whose map marks every data beat that did not enter the FIFO, with the fails so far and bit 63 set; for a tile it is all zero. A packet whose header had not entered the FIFO is dropped whole, and a min/max packet dropped so is counted in ``LOST_PACKETS``. A finished sweep whose closing beat was still in the staging queue therefore arrives as a cut packet.
+* When the channel cuts its own packet, for a stop or a commit, every beat still in the staging queue is discarded. A packet whose header has already entered the tile FIFO is closed with a cut beat: for a sweep it is a closing beat whose map marks every data beat that did not enter the FIFO, with the fails counted so far, which can leave out samples still in the pipeline, and bit 63 set; for a tile it is all zero. A packet whose header had not entered the FIFO is dropped whole, and a min/max packet dropped so is counted in ``LOST_PACKETS``. A finished sweep whose closing beat was still in the staging queue therefore arrives as a cut packet.
 * When channel K is reset (a system reset), the stream side discards channel K's words and closes an open packet of channel K with an all-zero cut beat.
-* When the disp domain is reset, every packet open or queued at that moment is lost without a cut beat. Each channel sends nothing for 8 cycles after it sees the disp reset end, then starts again with a new packet.
+* When the disp domain is reset, every packet open or queued at that moment is lost without a cut beat. Each channel sends nothing for 15 cycles after it sees the disp reset end, then starts again with a new packet.
 
 A packet that is not cut is delivered complete.
 
@@ -343,7 +343,7 @@ From release 1.4, ``TRIG_OUT`` bit 3 (``any``) sends the sweep starts of every c
    * - A channel restarts while bit 3 is set
      - The restart raises no request by itself. Its next sweep start is sent as usual.
 
-A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when every one of those links has acknowledged it, or at once when there are none. A link acknowledges an event as soon as its channel side sees it, whether or not the channel is armed. The channel side takes the event through a two-stage synchronizer on its channel clock, so ``trig_in_ack`` rises no earlier than the second rising edge of each such channel's clock after ``trig_in_req`` rises, however slow that clock is. ``trig_in_ack`` falls after ``trig_in_req`` falls.
+A rising ``trig_in_req`` is one external trigger event. It is passed to every channel whose source is external and whose link is open, and ``trig_in_ack`` rises when every one of those links has acknowledged it, or at once when there are none. A link acknowledges an event as soon as its channel side sees it, whether or not the channel is armed. The channel side takes the event through a two-stage synchronizer on its channel clock, so ``trig_in_ack`` rises no earlier than the second rising edge of each such channel's clock after ``trig_in_req`` rises, however slow that clock is. ``trig_in_ack`` falls after ``trig_in_req`` falls. A ``trig_in_req`` that is high when the apb reset ends counts as a new event.
 
 A channel whose source is channel J starts a sweep on the sweep starts of channel J. These pass through the apb domain, and a start that arrives while the previous one is still in flight to that channel is dropped.
 
@@ -354,7 +354,7 @@ Registers
 
 Every register is 32 bits wide. Bits not listed read 0 and ignore writes. An access to an unlisted address completes with PSLVERR. A write to a read-only register and a read of a write-only one complete with OKAY and have no effect, and the read returns 0. Writes to RW registers honour ``apb_pstrb``. ``COMMIT`` and ``MASK_DATA`` act on any write, whatever its strobes, and ``MASK_DATA`` takes bits 15:0 as they are on ``apb_pwdata``.
 
-A channel can only be configured while it runs, because its bridge is closed while it is stopped. Staged registers can be written at any time, but a commit to a stopped channel completes with PSLVERR. After a restart the channel captures the committed values, which are those of the last commit that completed with OKAY.
+A channel can only be configured while it runs, because its bridge is closed while it is stopped. Staged registers can be written at any time, but a commit to a stopped channel completes with PSLVERR. After a restart the channel captures the committed values, which are those of the last commit that completed with OKAY. A commit that completes while the channel leaves its restart may be taken by that capture or restart the acquisition once more.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -449,7 +449,7 @@ Channel K's registers start at 0x100 + 0x40 K.
 Bridge accesses
 ~~~~~~~~~~~~~~~
 
-``COMMIT``, ``MASK_DATA``, ``DROPS`` and ``LOST_PACKETS`` reach the channel through its bridge. Each is one 4-phase request and acknowledge over held data, so the access has wait states. An access that completes with OKAY has taken effect. One that completes with PSLVERR has not, and has no effect at all.
+``COMMIT``, ``MASK_DATA``, ``DROPS`` and ``LOST_PACKETS`` reach the channel through its bridge. Each is one 4-phase request and acknowledge over held data, so the access has wait states. An access that completes with OKAY has taken effect. One that completes with PSLVERR has not, and has no effect at all. The exception is an access in progress when ``apb_rst_n`` falls. It completes after the reset with PSLVERR, and a ``MASK_DATA`` write may already have been written.
 
 The bridge is open while the channel runs. It closes during a stop: a new access is refused, the one in progress finishes, and the apb side confirms the closure before the channel is stopped. An access to a closed bridge completes in its first access cycle with PSLVERR. The decision rests on the bridge's own state, so an access that meets a stop either completes with OKAY before the closure, or with PSLVERR after it. A ``MASK_DATA`` write while a swap is pending also completes at once with PSLVERR.
 

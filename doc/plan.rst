@@ -254,7 +254,7 @@ Either side of a tile FIFO can be reset alone, and an asynchronous reset can tea
 
 This is why a torn pointer is never used. Let ``e1``, ``e2`` and ``e3`` be the first three capture edges after the reset asserts. The torn value reaches the first pointer flop at ``e1`` at the earliest, so it leaves the third flop after ``e3`` at the earliest. The reset indication reaches the first flop of its own synchronizer within one capture period, which its ``set_max_delay`` bound enforces. It is therefore held by that flop after ``e2`` at the latest, even if it went metastable at ``e1``, and by the second flop after ``e3``. At worst the indication and the torn value appear in the same cycle, and the indication blocks the pointer in that cycle because no register lies between them. The indication stays asserted until the pointer synchronizer has settled on the reset value. RTL simulation cannot show this race, so it is covered by this argument, by the reset-alone runs and by the crossings check on the netlist.
 
-After a disp reset the read side loads its read pointer from its settled write-pointer synchronizer, so the FIFO restarts empty even when the channel clock is stopped. The write side writes nothing while it sees the disp reset and for 8 cycles after, and abandons its open packet. After a channel reset the disp side freezes channel K, discards its words, closes an open packet with a cut beat, and starts from zero once the write side leaves reset.
+After a disp reset the read side loads its read pointer from its settled write-pointer synchronizer, so the FIFO restarts empty even when the channel clock is stopped. The write side writes nothing while it sees the disp reset and for 15 cycles after, and abandons its open packet in the first 8. After a channel reset the disp side freezes channel K, discards its words, closes an open packet with a cut beat, and starts from zero once the write side leaves reset.
 
 Timing
 ------
