@@ -79,7 +79,7 @@ early-acq_channel: $(BUILD)/acq_channel/place.odb
 early-acq_top: $(BUILD)/acq_top/synth.v
 	signoff run signoff/acq_top.toml -j $(NUM_THREADS) --early $< --out $(BUILD)/flow/early_acq_top
 
+include mk/bench.mk
 include flow/backend.mk
-include mk/eco.mk
 include mk/checks.mk
 include mk/ci.mk

@@ -9,7 +9,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "acq_tb",
-    "files": ["rtl/top/*.sv", "tb/acq_model_pkg.sv", "tb/acq_tb.sv"],
+    "files": ["rtl/top/*.sv", "build/bench/tb/acq_model_pkg.sv", "build/bench/tb/acq_tb.sv"],
     "instance": "dut.u_ch0",
     "inc": [],
     "data": [],
@@ -18,7 +18,7 @@
     "plusargs": ["+test=workload", "+test=window", "+test=mask", "+test=resets", "+test=backpressure", "+test=apb_stop", "+test=overlap", "+test=stop_all", "+test=triggers", "+test=commit", "+test=restart", "+test=test_mode"]
   },
   "spec": "doc/partition.rst",
-  "model": "tb/acq_model_pkg.sv",
+  "model": "build/bench/tb/acq_model_pkg.sv",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/acq_channel/setup.tcl", "sdc": ["constraints/acq_channel.func.sdc"]},

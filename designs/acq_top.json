@@ -15,7 +15,7 @@
   "more_resets": [{"port": "disp_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "acq_tb",
-    "files": ["tb/acq_model_pkg.sv", "tb/acq_tb.sv"],
+    "files": ["build/bench/tb/acq_model_pkg.sv", "build/bench/tb/acq_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -23,7 +23,7 @@
     "plusargs": ["+test=workload", "+test=window", "+test=mask", "+test=resets", "+test=backpressure", "+test=apb_stop", "+test=overlap", "+test=stop_all", "+test=triggers", "+test=commit", "+test=restart", "+test=test_mode"]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/acq_model_pkg.sv",
+  "model": "build/bench/tb/acq_model_pkg.sv",
   "macros": ["acq_channel", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/acq_top/setup.tcl", "sdc": ["constraints/acq_top.func.sdc"]},

@@ -6,7 +6,7 @@ Celestar-ACQ is delivered as one hard block, ``acq_top``, which contains four pl
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, signs off the partition and the top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the 1.3 top, and the partition's are release 1.0's. Release 1.1, the 1.0 top with its ECO, builds from its own commit. No view is kept in the repository.
+``make signoff`` builds both levels from a clean checkout, signs off the partition and the top, and writes every view under ``build/handoff/acq_channel`` and ``build/handoff/acq_top`` (``make handoff`` writes them again from a finished build). The top's views are those of the 1.5 top, and the partition's are release 1.0's. Earlier releases build from their own commits. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ Hand-off views
      - Extracted parasitics of the routed database per corner
    * - SDC
      - ``*.func.sdc``, ``*.shift.sdc``
-     - Constraints per mode
+     - Constraints per mode, as plain SDC written from the routed database. Each input and output delay names its reference pin, the clock pin of the register nearest the clock's mean arrival at the slow and fast corners, so the budgets below hold as the files are read. The header lists each timing exception with its reason
    * - Insertion delays
      - ``insertion_delays.txt`` (top)
      - Per-channel clock insertion at the slow and fast corners, with the clock report that measured them

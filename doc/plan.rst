@@ -254,7 +254,7 @@ Either side of a tile FIFO can be reset alone, and an asynchronous reset can tea
 
 This is why a torn pointer is never used. Let ``e1``, ``e2`` and ``e3`` be the first three capture edges after the reset asserts. The torn value reaches the first pointer flop at ``e1`` at the earliest, so it leaves the third flop after ``e3`` at the earliest. The reset indication reaches the first flop of its own synchronizer within one capture period, which its ``set_max_delay`` bound enforces. It is therefore held by that flop after ``e2`` at the latest, even if it went metastable at ``e1``, and by the second flop after ``e3``. At worst the indication and the torn value appear in the same cycle, and the indication blocks the pointer in that cycle because no register lies between them. The indication stays asserted until the pointer synchronizer has settled on the reset value. RTL simulation cannot show this race, so it is covered by this argument, by the reset-alone runs and by the crossings check on the netlist.
 
-After a disp reset the read side loads its read pointer from its settled write-pointer synchronizer, so the FIFO restarts empty even when the channel clock is stopped. The write side writes nothing while it sees the disp reset and for 15 cycles after, and abandons its open packet in the first 8. After a channel reset the disp side freezes channel K, discards its words, closes an open packet with a cut beat, and starts from zero once the write side leaves reset.
+After a disp reset the read side loads its read pointer from its settled write-pointer synchronizer, so the FIFO restarts empty even when the channel clock is stopped. The write side writes nothing while it sees the disp reset and for 15 cycles after, and abandons its open packet in the first 8. After a channel reset the disp side freezes channel K, discards its words, closes an open packet with a cut beat, and starts from zero once the write side leaves reset. The arbiter keeps the cut owed in a flag of its own until the cut beat loads, because the stream may be stalled for the whole of the reset, and it pops no word of channel K in the cycle that the cut beat loads, since the restarted channel can have words waiting by then.
 
 Timing
 ------
@@ -379,7 +379,7 @@ The four partitions sit side by side, all R0, in a row 20.16 um above the south 
 
    4 x partition width + 30.72 um + 3 x 29.76 um,
 
-which is 4 x 1,252.8 + 120 = 5,131.2 um. These figures put every partition's origin on the top's 0.48 um vertical and 0.42 um horizontal tracks, so the partitions' Metal4 pins lie on the top's tracks. Release 1.2 had 30 um channels and a 30 um margin, a pitch of 2,672.5 vertical tracks, so two of the four partitions sat half a track off the grid. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic. Each channel's group (controller, reset synchronizer, bridge, register unit, tile FIFO, armed flop and trigger link) sits above its own partition, the APB slave and the trigger router at the west end, and the stream arbiter at the north centre under the ``axis_*`` pins. The flow finds each group's cells by name and then by their nets, and gives each group a region over its stretch of the band for global placement. The top routes signals up to TopMetal2.
+which is 4 x 1,252.8 + 120 = 5,131.2 um. These figures put every partition's origin on the top's 0.48 um vertical and 0.42 um horizontal tracks, so the partitions' Metal4 pins lie on the top's tracks. Release 1.2 had 30 um channels and a 30 um margin, a pitch of 2,672.5 vertical tracks, so two of the four partitions sat half a track off the grid. The south strip holds only the sample input buffers and one clock root buffer per channel. The north band holds the top logic. Each channel's group (controller, reset synchronizer, bridge, register unit, tile FIFO, armed flop and trigger link) sits above its own partition, the APB slave and the trigger router at the west end, and the stream arbiter at the north centre under the ``axis_*`` pins. The flow finds each group's cells by name and then by their nets, and gives each group a region over its stretch of the band for global placement. A gate that the nets leave to several groups joins the one with the most votes, except a gate that fans out from the APB slave to two or more channels or gathers from two or more channels into it, which joins the slave at the west end. Such a gate decodes the request bus or gathers the read return, and sent to a far channel it made the APB loop cross the band three times (run r45). A gate that spans channels on one side is decided only once its other side has a group. The top routes signals up to TopMetal2.
 
 The band's height follows from its horizontal wiring rather than from its cells. At the arbiter, the bits that run along the band between groups are:
 
@@ -457,14 +457,14 @@ The deserializers are balanced to the same ``ch_clk`` insertion delay, so any di
 Patch of the routed top
 -----------------------
 
-The routed top is extracted and repaired in one session, which writes no database: it aligns the clock branches, repairs slew and capacitance with 30% to spare, repairs setup to 1.0 ns and hold, and writes what changed as an edit list (``patch/patch_edits.tcl``, new and removed cells with their masters and places, resized cells, new nets and changed pin connections). A second session reads the routed database afresh and applies the list. Every cell that the list does not name is locked while the new and resized cells are legalized, the fill comes back wherever those cells did not land, and only the nets on edited cells lose their wires. The router then routes them, and antenna diodes go beside any gate pin that the new wires break the rule on, up to three rounds. The session lists every net that it routed, with the reason, in ``reports/patch_routed_nets.txt``, including the nets whose wires the router itself moved beside the new ones. ``make acq_top-wire-diff`` compares the detailed route's DEF with the final DEF and fails on any net that differs without being on those lists.
+The routed top is extracted and repaired in one session, which writes no database: it aligns the clock branches, repairs slew and capacitance with 30% to spare, repairs setup to 1.0 ns without pin swaps (a swap on a routed net crashes the resizer) and hold, and writes what changed as an edit list (``patch/patch_edits.tcl``, new and removed cells with their masters and places, resized cells, new nets and changed pin connections). A second session reads the routed database afresh and applies the list. Every cell that the list does not name is locked while the new and resized cells are legalized, the fill comes back wherever those cells did not land, and only the nets on edited cells lose their wires. The router then routes them, and antenna diodes go beside any gate pin that the new wires break the rule on, up to three rounds. The session lists every net that it routed, with the reason, in ``reports/patch_routed_nets.txt``, including the nets whose wires the router itself moved beside the new ones. ``make acq_top-wire-diff`` compares the detailed route's DEF with the final DEF and fails on any net that differs without being on those lists.
 
 The two sessions are needed because extraction rewrites the router's wires in its own session. It drops the router's patch shapes and turns each wire that ends on a partition pin into a path that the installed router reads back as a diagonal segment and refuses (``DRT-1010``, run r32). Routing every net again instead moved paths by up to 0.58 ns (run r34). A second pass runs the same two sessions on the patched block and, in a clean block, copies it unchanged.
 
 Metal-only ECO of release 1.4
 -----------------------------
 
-Release 1.4 adds ``TRIG_OUT`` bit 3 to the routed 1.3 top with its spare cells and changes only Metal1 to Metal3 with Via1 and Via2. The RTL change and the bench's cases are patches in ``eco/``, which ``make eco-sources`` applies to copies of ``rtl/`` and ``tb/`` under ``build/eco/src``. The patched RTL is synthesised with the top's script, and four stages turn the routed 1.3 top into the ECO top:
+Release 1.4 added ``TRIG_OUT`` bit 3 to the routed 1.3 top with its spare cells and changed only Metal1 to Metal3 with Via1 and Via2. From release 1.5 the bit is part of the RTL and the top is laid out afresh, so the ECO's scripts are outside the build and CI. They stay in the tree and run at commit ``094d708``, where the RTL change and the bench's cases are patches in ``eco/``, which ``make eco-sources`` applies to copies of ``rtl/`` and ``tb/`` under ``build/eco/src``. The patched RTL is synthesised with the top's script, and four stages turn the routed 1.3 top into the ECO top:
 
 #. ``scripts/eco_derive.py`` compares the two synthesised netlists, finds the one new register and the registers that read it (``trig_out_req`` and ``apb_prdata[3]``), and finds in the routed 1.3 netlist the nets that the new logic needs by their Boolean function over flop outputs and ports: each channel's start event, the ``TRIG_OUT`` address decode and write enable, an inverted read decision, the selected event of ``trig_out_req``'s next state and the inverted global-page term of ``apb_prdata[3]``'s. It maps the new logic onto spare kinds, assigns spare cells by the shortest total distance, and writes the edit list (``build/acq_top_eco/eco/edits.tcl``): new nets, spare pin connections, two pins moved to new nets, the tapped nets with their 1.3 layers, and the spares used per group.
 #. ``flow/lib/eco_edit.tcl`` applies the list to a fresh read of the routed 1.3 database. It clears dont_touch on each spare that it connects and sets it again, frees the wires of the ties that lose their load, and writes the edited DEF and the list of every net whose wires may change.

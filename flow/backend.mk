@@ -99,11 +99,11 @@ $(CHANNEL_VIEWS) &: $(BUILD)/acq_channel/final.odb flow/lib/views.tcl constraint
 
 # Sign-off of each level, the channel first
 # SIGNOFF_FLAGS passes further options, such as --record for a run whose figures are to be kept
-acq_channel-signoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS)
+acq_channel-signoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) bench-sources
 	signoff run signoff/acq_channel.toml $(SIGNOFF_FLAGS)
 
 # The top's levels and lvs checks read the partition's report, so the top waits for the partition's run
-acq_top-signoff: $(BUILD)/acq_top/final.gds acq_channel-signoff
+acq_top-signoff: $(BUILD)/acq_top/final.gds bench-sources acq_channel-signoff
 	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
 
 # Views of the top, one corner a session

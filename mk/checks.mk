@@ -5,13 +5,13 @@ CHECKS := $(BUILD)/checks
 TOP_ODB ?= $(firstword $(wildcard $(BUILD)/acq_top/final.odb) $(BUILD)/acq_top/place.odb)
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
-.PHONY: checks check-flat-timing check-clocks check-top-floorplan test-scan-shift test-clock-stop test-reset-release \
+.PHONY: checks check-flat-timing check-clocks check-top-floorplan check-apb-loop test-scan-shift test-clock-stop test-reset-release \
 	$(addprefix flat-timing-,$(FLAT_RUNS))
 
 # Run every check of the assembled block
 # Each reads the final results under build/ unless CHANNEL_NETLIST, TOP_NETLIST, CHANNEL_SPEF, TOP_SPEF or
 # TOP_ODB name others
-checks: check-flat-timing check-clocks check-top-floorplan test-scan-shift test-clock-stop test-reset-release
+checks: check-flat-timing check-clocks check-top-floorplan check-apb-loop test-scan-shift test-clock-stop test-reset-release
 
 # Time the flat block in each mode and corner, one session each
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
@@ -35,6 +35,13 @@ check-clocks:
 check-top-floorplan:
 	@mkdir -p $(CHECKS)/logs
 	ODB=$(TOP_ODB) SETUP=flow/acq_top/setup.tcl $(OPENROAD) -log $(CHECKS)/logs/check_top_floorplan.log scripts/check_top_floorplan.tcl
+
+# Every APB endpoint group of the top at 1.0 ns or more on the extraction, and the slack of every prdata bit listed
+check-apb-loop:
+	@mkdir -p $(CHECKS)/logs
+	OUT_DIR=$(CURDIR)/$(BUILD)/acq_top STAGE=final SPEF=$(CURDIR)/$(BUILD)/acq_top/final_slow.spef LOOP_TARGET=1.0 \
+	  SLACK_LIST=$(CURDIR)/$(CHECKS)/apb_loop_slack.txt \
+	  $(OPENROAD) -log $(CHECKS)/logs/apb_loop.log scripts/apb_loop.tcl
 
 # Shift through every scan chain of both levels' netlists
 test-scan-shift:
@@ -117,19 +124,43 @@ test-status-armed-fault:
 
 # Hand-off: routed database, DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the channels'
 # insertion delays at the slow and fast corners, measured on the top
+# The SDC files are written from each level's routed database, with every port budget's reference pin resolved,
+# so that they read without the sign-off installation
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top_eco/final.gds $(ECO_VIEWS)
+.PHONY: handoff handoff-check handoff-check-fault
+handoff: $(BUILD)/acq_channel/final.gds $(CHANNEL_VIEWS) $(BUILD)/acq_top/final.gds $(TOP_VIEWS) flow/lib/handoff_sdc.tcl
 	rm -rf $(HANDOFF)
-	for pair in acq_channel:acq_channel acq_top:acq_top_eco; do \
-	  block=$${pair%%:*}; source=$(BUILD)/$${pair#*:}; \
+	for block in acq_channel acq_top; do \
+	  source=$(BUILD)/$$block; \
 	  mkdir -p $(HANDOFF)/$$block; \
 	  cp $$source/final.odb $$source/final.def $$source/final.gds $$source/final.v $$source/final_slow.spef \
 	    $$source/final_typ.spef $$source/final_fast.spef $(HANDOFF)/$$block/ || exit 1; \
 	  cp $$source/views/$$block.lef $$source/views/$${block}_slow.lib \
 	    $$source/views/$${block}_typ.lib $$source/views/$${block}_fast.lib $(HANDOFF)/$$block/ || exit 1; \
-	  cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/ || exit 1; \
+	  for mode in func shift; do \
+	    BLOCK=$$block OUT_DIR=$(CURDIR)/$$source MODE=$$mode SDC_OUT=$(CURDIR)/$(HANDOFF)/$$block/$$block.$$mode.sdc \
+	      $(OPENROAD) -log $$source/logs/handoff_sdc_$$mode.log flow/lib/handoff_sdc.tcl || exit 1; \
+	  done; \
 	done
-	$(MAKE) --no-print-directory eco-clocks > $(HANDOFF)/acq_top/insertion_delays.txt || \
-	  { cat $(HANDOFF)/acq_top/insertion_delays.txt; exit 1; }
+	{ CORNER=slow $(MAKE) --no-print-directory check-clocks && CORNER=fast $(MAKE) --no-print-directory check-clocks; } \
+	  > $(HANDOFF)/acq_top/insertion_delays.txt || { cat $(HANDOFF)/acq_top/insertion_delays.txt; exit 1; }
 	@echo "handoff: wrote $(HANDOFF)"
+
+# Read each hand-off SDC in a plain timing session and compare every port's slack with the sign-off constraints'
+handoff-check:
+	sh scripts/handoff_sdc_check.sh acq_channel
+	sh scripts/handoff_sdc_check.sh acq_top
+
+# The same check on the top's files with the APB budgets read from the clock pin, as a plain reading of the
+# sign-off constraints gives them, which must fail
+handoff-check-fault:
+	rm -rf $(CHECKS)/handoff_fault
+	mkdir -p $(CHECKS)/handoff_fault/acq_top
+	for mode in func shift; do \
+	  sed -E '/apb_p/s/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF)/acq_top/acq_top.$$mode.sdc \
+	    > $(CHECKS)/handoff_fault/acq_top/acq_top.$$mode.sdc || exit 1; \
+	done
+	HANDOFF_DIR=$(CHECKS)/handoff_fault WORK_DIR=$(CHECKS)/handoff_fault/run sh scripts/handoff_sdc_check.sh acq_top \
+	  > $(CHECKS)/handoff_fault/result.txt 2>&1; cat $(CHECKS)/handoff_fault/result.txt; \
+	  grep -q "^HANDOFF_SDC FAIL acq_top$$" $(CHECKS)/handoff_fault/result.txt && \
+	  grep -Eq "^FAIL  acq_top.func.slow: [0-9]+ of [0-9]+ ports differ" $(CHECKS)/handoff_fault/result.txt

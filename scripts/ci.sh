@@ -21,7 +21,6 @@ stage() {
 
 stage ci-function-channel
 stage ci-function-top
-stage ci-function-eco
 stage acq_channel-place
 stage check-floorplan
 stage early-acq_channel
@@ -31,6 +30,7 @@ stage test-x-after-reset
 stage test-split-counter
 stage test-latency
 stage test-status-armed
+stage test-stall-reset
 stage test-def-wire-diff
 
 [ -n "$failures" ] && echo "ci: failed stages:$failures"

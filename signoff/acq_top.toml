@@ -117,7 +117,13 @@ reason = "tile FIFO words, written before the Gray write pointer that makes them
 [[crossing]]
 scheme = "other"
 from = ["g_channel[*].u_regs.cfg_*", "g_channel[*].u_regs.mask_addr", "g_channel[*].u_regs.mask_data"]
-reason = "configuration and mask words held over the bridge handshake, captured inside the partition on cfg_load or mask_write, which the bridge raises only after its synchronized request"
+reason = "configuration and mask words held over the bridge handshake, captured inside the partition on cfg_load or mask_write, which the bridge raises only after its synchronized request. The partition also captures cfg_* in the first cycle after each release of its reset, which no handshake qualifies, so a commit launched as the bridge reopens can be captured torn there. That commit's own cfg_load then captures the settled values and restarts the acquisition inside the 512-cycle bank clear, so no torn value reaches a port"
+
+# The stall cases must see a reset's cut beat lost behind a stalled stream
+[[fault]]
+patch = "tests/faults/cut_not_kept.patch"
+command = "sh tests/stall_reset.sh"
+says = "STALL_RESET FAIL"
 
 # The clock-stop check must see a root gate that stays open while its channel is stopped
 [[fault]]

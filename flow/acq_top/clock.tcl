@@ -16,6 +16,7 @@ set clock_cluster_diameter 60
 # The builder hung one register unit flop 734 um from its leaf buffer among five others, and its clock edge
 # took 186 ps at the typical corner against 150 (run r35), so such a flop gets a leaf buffer of its own
 set leaf_sink_distance 400.0
+set leaf_bunch_span 300.0
 set clock_buffer_distance 150
 set clock_insertion_limit 4.6
 set display_insertion_limit 2.7

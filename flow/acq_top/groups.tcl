@@ -79,14 +79,18 @@ foreach inst [$block_db getInsts] {
   }
 }
 foreach rule {single majority} {
-  for {set pass 0} {$pass < 6} {incr pass} {
+  set forced 0
+  for {set pass 0} {$pass < 12} {incr pass} {
     set added {}
     foreach inst [$block_db getInsts] {
       if {[dict exists $group_of $inst] || [[$inst getMaster] isBlock]} continue
       set votes [dict create]
+      set sources [dict create]
+      set sinks [dict create]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set output [$iterm isOutputSignal]
         set pins [$net getITerms]
         set count [llength $pins]
         if {$count > 16 && $rule eq "single"} continue
@@ -102,12 +106,38 @@ foreach rule {single majority} {
             continue
           }
           dict set votes $group [expr {([dict exists $votes $group] ? [dict get $votes $group] : 0.0) + $weight}]
+          if {$output} {
+            dict set sinks $group 1
+          } elseif {[$pin isOutputSignal]} {
+            dict set sources $group 1
+          }
         }
       }
       if {[dict size $votes] == 0 || ($rule eq "single" && [dict size $votes] > 1)} continue
-      lappend added $inst [lindex [lsort -stride 2 -index 1 -real -decreasing $votes] 0]
+      set chosen [lindex [lsort -stride 2 -index 1 -real -decreasing $votes] 0]
+
+      # Keep at the APB slave a gate that fans out from it to two or more channels, or gathers from two or
+      # more channels into it
+      # Such a gate decodes the request bus or gathers the read return. Sent to the channel with the most
+      # votes, the decode for channel 1 ran from the west end to channel 3 and back three times (run r45).
+      # A gate that spans channels on one side waits until the other side has a group, unless a whole pass
+      # made no progress
+      if {$rule eq "majority"} {
+        set sink_channels [llength [lsearch -all -glob [dict keys $sinks] channel*]]
+        set source_channels [llength [lsearch -all -glob [dict keys $sources] channel*]]
+        if {([dict exists $sources west] && $sink_channels >= 2) || ([dict exists $sinks west] && $source_channels >= 2)} {
+          set chosen west
+        } elseif {!$forced && (($sink_channels >= 2 && ![dict size $sources]) || ($source_channels >= 2 && ![dict size $sinks]))} {
+          continue
+        }
+      }
+      lappend added $inst $chosen
     }
-    if {![llength $added]} break
+    if {![llength $added]} {
+      if {$rule eq "single" || $forced} break
+      set forced 1
+      continue
+    }
     dict for {inst group} $added {
       dict set group_of $inst $group
     }

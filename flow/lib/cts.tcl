@@ -116,23 +116,53 @@ foreach net [$block_db getNets] {
     }
   }
   if {[llength $far] == 0} continue
-  set leaf_net [odb::dbNet_create $block_db clknet_far_$leaf_count]
-  $leaf_net setSigType CLOCK
-  set leaf_buffer [odb::dbInst_create $block_db $leaf_master clkbuf_far_$leaf_count]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $leaf_net
+
+  # Split the distant flops into bunches of a limited span where the block sets one
+  # One buffer at the middle of flops 1.2 mm apart left the farthest 730 um away, with a 156 ps clock edge at
+  # the typical corner against 150 (run r47).
+  set bunches [list $far]
+  if {[info exists leaf_bunch_span]} {
+    set sorted {}
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      lappend sorted [list $x $y $iterm]
+    }
+    set bunches {}
+    set bunch {}
+    foreach entry [lsort -integer -index 0 $sorted] {
+      lassign $entry x y iterm
+      if {[llength $bunch] > 0 && (abs($x - $first_x) + abs($y - $first_y) > [ord::microns_to_dbu $leaf_bunch_span] \
+          || [llength $bunch] >= $clock_cluster_size)} {
+        lappend bunches $bunch
+        set bunch {}
+      }
+      if {[llength $bunch] == 0} {
+        set first_x $x
+        set first_y $y
+      }
+      lappend bunch $iterm
+    }
+    lappend bunches $bunch
   }
-  [$leaf_buffer findITerm A] connect $net
-  [$leaf_buffer findITerm X] connect $leaf_net
-  $leaf_buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $leaf_buffer setPlacementStatus PLACED
-  incr leaf_count
+  foreach bunch $bunches {
+    set leaf_net [odb::dbNet_create $block_db clknet_far_$leaf_count]
+    $leaf_net setSigType CLOCK
+    set leaf_buffer [odb::dbInst_create $block_db $leaf_master clkbuf_far_$leaf_count]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $bunch {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$leaf_buffer findITerm A] connect $net
+    [$leaf_buffer findITerm X] connect $leaf_net
+    $leaf_buffer setLocation [expr {$sum_x / [llength $bunch]}] [expr {$sum_y / [llength $bunch]}]
+    $leaf_buffer setPlacementStatus PLACED
+    incr leaf_count
+  }
 }
 puts "cts: $leaf_count leaf buffers for distant flops"
 

@@ -149,8 +149,10 @@ if {$limits > 0} {
   set patch_margin [expr {[info exists patch_design_margin] ? $patch_design_margin : 10}]
   repair_design -slew_margin $patch_margin -cap_margin $patch_margin
 }
+# Pin swaps are left out, because a swap on a routed net crashes the resizer in the global router's
+# dirty-net update (signal 11 in addDirtyNet)
 if {[info exists patch_setup_margin]} {
-  repair_timing -setup -setup_margin $patch_setup_margin -max_buffer_percent $max_buffer_percent
+  repair_timing -setup -setup_margin $patch_setup_margin -max_buffer_percent $max_buffer_percent -skip_pin_swap
 }
 repair_hold_with $hold_buffers $hold_margin $max_buffer_percent
 set_dont_use $dont_use

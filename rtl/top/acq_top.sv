@@ -112,6 +112,7 @@ module acq_top
   logic [CHANNELS-1:0]       trig_out;
   logic                      trig_out_enable;
   logic [1:0]                trig_out_channel;
+  logic                      trig_out_any;
 
   // Readout
   logic [CHANNELS-1:0]       rd_valid;
@@ -485,7 +486,8 @@ module acq_top
     .swap_pending(swap_pending),
     .half_sync(half_sync),
     .trig_out_enable(trig_out_enable),
-    .trig_out_channel(trig_out_channel)
+    .trig_out_channel(trig_out_channel),
+    .trig_out_any(trig_out_any)
   );
 
   // Triggers
@@ -498,6 +500,7 @@ module acq_top
     .trig_out_ack(trig_out_ack),
     .trig_out_enable(trig_out_enable),
     .trig_out_channel(trig_out_channel),
+    .trig_out_any(trig_out_any),
     .source(cfg_source),
     .source_channel(cfg_source_channel),
     .link_closed(bridge_closing),

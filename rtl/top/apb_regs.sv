@@ -47,7 +47,8 @@ module apb_regs
 
   // Trigger output selection
   output logic                      trig_out_enable,
-  output logic [1:0]                trig_out_channel
+  output logic [1:0]                trig_out_channel,
+  output logic                      trig_out_any
 );
 
   localparam logic [31:0] ID_VALUE = {16'hAC51, 8'(CHANNELS), 8'(LANES)};
@@ -208,7 +209,7 @@ module apb_regs
       case (global_index)
         ID_INDEX:       read_value = ID_VALUE;
         STATUS_INDEX:   read_value = status;
-        TRIG_OUT_INDEX: read_value = {29'd0, trig_out_channel, trig_out_enable};
+        TRIG_OUT_INDEX: read_value = {28'd0, trig_out_any, trig_out_channel, trig_out_enable};
         default:        read_value = 32'd0;
       endcase
     end else if (channel_page) begin
@@ -256,9 +257,11 @@ module apb_regs
     if (!rst_n) begin
       trig_out_enable  <= 1'b0;
       trig_out_channel <= 2'd0;
+      trig_out_any     <= 1'b0;
     end else if (local_write && global_page && global_index == TRIG_OUT_INDEX) begin
       trig_out_enable  <= written[0];
       trig_out_channel <= written[2:1];
+      trig_out_any     <= written[3];
     end
   end
 

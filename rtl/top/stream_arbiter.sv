@@ -25,6 +25,7 @@ module stream_arbiter
 
   logic [CHANNELS-1:0] open;
   logic [CHANNELS-1:0] packet_type;
+  logic [CHANNELS-1:0] cut_owed;
   logic [CHANNELS-1:0] cut_wanted;
   logic [CHANNELS-1:0] request;
   logic [1:0]          last_grant;
@@ -38,8 +39,9 @@ module stream_arbiter
   logic [63:0]         chosen_data;
   logic [1:0]          chosen_user;
 
-  // Close an open packet of a channel in reset with a cut beat
-  assign cut_wanted  = writer_reset & open;
+  // Close an open packet of a channel in reset with a cut beat, owed until it loads, however long the
+  // stream is stalled
+  assign cut_wanted  = (writer_reset & open) | cut_owed;
   assign request     = word_valid | cut_wanted;
   assign any_request = |request;
   assign load        = !axis_tvalid || axis_tready;
@@ -63,7 +65,7 @@ module stream_arbiter
 
   always_comb begin
     pop = '0;
-    pop[chosen] = load && word_valid[chosen];
+    pop[chosen] = load && word_valid[chosen] && !cut;
   end
 
   // Register the beat
@@ -95,6 +97,21 @@ module stream_arbiter
     end else if (load && any_request) begin
       open[chosen]        <= !beat_last;
       packet_type[chosen] <= beat_type;
+    end
+  end
+
+  // Keep each owed cut until its beat loads; the cut beat pops no word of its channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_owed <= '0;
+    end else begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (load && any_request && cut && chosen == 2'(k)) begin
+          cut_owed[k] <= 1'b0;
+        end else if (writer_reset[k] && open[k]) begin
+          cut_owed[k] <= 1'b1;
+        end
+      end
     end
   end
 

@@ -12,6 +12,7 @@ module trigger_router
   input  logic                      trig_out_ack,
   input  logic                      trig_out_enable,
   input  logic [1:0]                trig_out_channel,
+  input  logic                      trig_out_any,
   input  logic [CHANNELS-1:0][1:0]  source,
   input  logic [CHANNELS-1:0][1:0]  source_channel,
   input  logic [CHANNELS-1:0]       link_closed,
@@ -36,6 +37,7 @@ module trigger_router
   logic [CHANNELS-1:0] start_sync;
   logic [CHANNELS-1:0] start_seen;
   logic [CHANNELS-1:0] channel_event;
+  logic                out_event;
 
   logic [CHANNELS-1:0] pending;
   logic [CHANNELS-1:0] request;
@@ -192,13 +194,16 @@ module trigger_router
     end
   end
 
+  // Pick the sweep starts sent on the trigger output
+  assign out_event = trig_out_any ? |channel_event : channel_event[trig_out_channel];
+
   // Raise the trigger output for the selected channel
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       trig_out_req <= 1'b0;
     end else if (out_ack_sync) begin
       trig_out_req <= 1'b0;
-    end else if (trig_out_enable && channel_event[trig_out_channel] && !trig_out_req) begin
+    end else if (trig_out_enable && out_event && !trig_out_req) begin
       trig_out_req <= 1'b1;
     end
   end

@@ -192,13 +192,15 @@ The test command is
 
     make ci
 
-It runs, as counted stages, the `signoff` function checks (lock, design, bench, coverage and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the partition's floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests, among them `tests/status_armed.sh`. `.ci/run` installs what it needs and calls it. The top's band, die area and groups are checked by `scripts/check_top_floorplan.tcl` in `make checks`, since the top's placement needs the routed partition's views, which CI does not build.
+It runs, as counted stages, the `signoff` function checks (lock, design, bench, coverage and mutants) at both levels, the partition's flow through placement with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the partition's floorplan and scan target check, `signoff run --early` on both levels, and the project's own tests, among them `tests/status_armed.sh` and `tests/stall_reset.sh`. `.ci/run` installs what it needs and calls it. The top's band, die area and groups are checked by `scripts/check_top_floorplan.tcl` in `make checks`, since the top's placement needs the routed partition's views, which CI does not build.
 
-`make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test and the register-file test of `STATUS` bit 5 with its fault), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). Release 1.1, whose top is the 1.0 top with an ECO, builds with `make signoff` from its own commit `95403a9`. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, or `STAGE=final SPEF=build/acq_top/final_slow.spef`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
+The testbench and its model in `tb/` are kept as locked. The build applies the patches in `tb/patches/` to copies under `build/bench/tb` (`make bench-sources`), and both levels' design descriptions read those copies: `trig_out_any.patch` gives the bench `TRIG_OUT` bit 3, and `stall_reset.patch` adds the two cases of a system reset behind a stalled stream (`stall_header` and `stall_restart`), which the `resets` run runs before its own cases. `tests/stall_reset.sh` runs the two cases alone, and `signoff`'s `faults` check runs it on `tests/faults/cut_not_kept.patch`, the stream arbiter without its owed cut, where it must fail.
 
-Release 1.4's ECO top is built by `make acq_top_eco-gds` and signed off by `make acq_top_eco-signoff` (`signoff/acq_top-eco.toml`), both part of `make signoff`. `make eco-sources` applies `eco/rtl.patch` and `eco/tb.patch` to copies of `rtl/` and `tb/` under `build/eco/src`, which `designs/acq_top-eco.json` reads; `rtl/` and `tb/` stay as locked. `make eco-edits` derives the edit list (`scripts/eco_derive.py`), `make eco-route` applies it to the routed 1.3 top and routes the changed nets with every other net held (`flow/lib/eco_edit.tcl`, `flow/lib/eco_route.py`, `scripts/eco_splice.py`, `flow/lib/eco_import.tcl`), `make eco-checks` runs the own checks on the ECO top (flat timing, clocks, floorplan, APB loop at 1.0 ns, the ECO's nets, scan shift, clock stop, reset release and the DEF comparison against the 1.3 top), and `make test-eco-cases` runs the ECO's bench cases against the planted faults in `eco/faults/`. CI runs the patched RTL's function checks as the stage `ci-function-eco`. `make pictures-eco` draws the band and the ECO region. The hand-off is the ECO top with the 1.0 partition.
+`make signoff` builds both levels to GDS, runs `signoff` on the partition and the top, runs the project's own checks (`make checks`: flat timing, insertion and skew, the top floorplan, the APB loop at 1.0 ns on the extraction, the scan shift, and the clock stop at each partition's root gate and each reset synchronizer's release on RTL and on the routed netlists; the four-state reset test, the drop counter test, the latency test, the register-file test of `STATUS` bit 5 with its fault and the stall cases), and writes the hand-off (`make handoff`: each level's routed database and DEF, GDS, LEF, Liberty for three corners, netlist, SPEF and SDC, and the channels' insertion delays at the slow and fast corners, under `build/handoff/`). The hand-off SDC files are written from each level's routed database by `flow/lib/handoff_sdc.tcl`, with every port budget's reference pin resolved, so they read in any SDC reader. `make handoff-check` reads each of them in a plain OpenSTA session and compares every port's setup and hold slack, both modes and corners, with a session that reads the committed constraints as `signoff` does (`scripts/handoff_sdc_check.sh`), and `make handoff-check-fault` shows the check failing on files whose APB budgets count from the clock pin. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes that file instead, in a run of its own, since `signoff` refuses both together. With `-j2` the partition's sign-off runs beside the top's build. `make check-antenna-top` runs the stricter antenna check on the top's GDS. `scripts/apb_loop.tcl` reports the slack of the APB read loop on a stage of the top (`OUT_DIR=build/acq_top STAGE=place` or `grt`, or `STAGE=final SPEF=build/acq_top/final_slow.spef`, with `FLOW_DIR`, `SCRIPTS_DIR` and `CONSTRAINTS_DIR` set as the Makefile sets them). `make flow-acq_channel` and `make flow-acq_top` stop after placement, and `make pictures` draws the pictures in `doc/images`. Every result is rebuilt from the committed files into `build/`.
 
-The top's flow has a patch stage after detailed routing, in two sessions a pass. `flow/lib/patch_find.tcl` extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew and capacitance (with 30% to spare), setup (to 1.0 ns) and hold on the extracted parasitics, and writes what changed as an edit list. `flow/lib/patch_apply.tcl` applies the list to a fresh read of the routed block with every other cell locked, puts the fill back wherever no new cell landed, routes only the edited nets, and lists every net it routed in `reports/patch_routed_nets.txt`. A second pass does the same on the patched block and copies it when it is clean. `make acq_top-wire-diff`, part of `make signoff`, lists the nets whose wires differ between the detailed route and the final DEF (`scripts/def_wire_diff.py`, with its self-test in CI) and fails on any that the patch did not list. `scripts/apb_loop.tcl` reports each APB endpoint group stage by stage, and `scripts/repeater_spacing.py` measures the layers' resistance and capacitance on an extraction and derives the repeater spacing (the plan, section APB read loop).
+Release 1.4's metal-only ECO is outside the build and CI: `eco/` (its RTL patch and planted faults), `mk/eco.mk`, `scripts/eco_derive.py`, `scripts/eco_splice.py`, `scripts/eco_nets.tcl`, `scripts/eco_images.py`, `flow/lib/eco_edit.tcl`, `flow/lib/eco_route.py`, `flow/lib/eco_import.tcl`, `tests/eco_cases.sh`, `designs/acq_top-eco.json` and `signoff/acq_top-eco.toml` stay in the tree and run at commit `094d708` (`make acq_top_eco-signoff`, `make eco-checks`, `make test-eco-cases`, `make pictures-eco`), where the bench patch is still `eco/tb.patch`. Releases 1.1 to 1.4 build with `make signoff` from their own commits.
+
+The top's flow has a patch stage after detailed routing, in two sessions a pass. `flow/lib/patch_find.tcl` extracts the routed block, aligns the channel clock branches by resizing their delay cells, repairs slew and capacitance (with 30% to spare), setup (to 1.0 ns, without pin swaps) and hold on the extracted parasitics, and writes what changed as an edit list. `flow/lib/patch_apply.tcl` applies the list to a fresh read of the routed block with every other cell locked, puts the fill back wherever no new cell landed, routes only the edited nets, and lists every net it routed in `reports/patch_routed_nets.txt`. A second pass does the same on the patched block and copies it when it is clean. `make acq_top-wire-diff`, part of `make signoff`, lists the nets whose wires differ between the detailed route and the final DEF (`scripts/def_wire_diff.py`, with its self-test in CI) and fails on any that the patch did not list. `scripts/apb_loop.tcl` reports each APB endpoint group stage by stage, and `scripts/repeater_spacing.py` measures the layers' resistance and capacitance on an extraction and derives the repeater spacing (the plan, section APB read loop).
 
 Tools that the project needs, all used where they are installed: the `signoff` command (the project's sign-off, which the project does not change or wrap), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD platform files under `$FLOW_HOME`.
 
@@ -207,12 +209,12 @@ Tools that the project needs, all used where they are installed: the `signoff` c
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and sizes, `channel/` the partition, `top/` the top |
-| `tb/` | reference model and self-checking testbench |
+| `tb/` | reference model and self-checking testbench, as locked, and in `tb/patches/` the bench patches that the build applies |
 | `tests/` | the project's own tests and planted faults, and the DEF comparison's test inputs |
-| `eco/` | release 1.4's RTL and bench patches and the planted faults of its bench cases |
+| `eco/` | release 1.4's RTL patch and the planted faults of its bench cases, outside the build (they run at commit `094d708`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`lib/`) and per-block setup, floorplan, groups, spare cells, clock and trunk rule files |
-| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, APB loop report, repeater spacing, DEF comparison, forced full reroute, layout picture |
+| `scripts/` | scan stitching, floorplan checks, flat timing, clock report, APB loop report, port slacks and the hand-off SDC check, repeater spacing, DEF comparison, forced full reroute, layout picture, and release 1.4's ECO scripts |
 | `signoff/` | sign-off configurations and locked limits (the pending list is `tb/pending`) |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | the plan, the interface, the partition, integration notes and the review table (reStructuredText) |
