@@ -117,7 +117,7 @@ The sample ports assume that each deserializer launches its data with the same i
 Channel clock insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r38, the 1.3 layout, measured by ``scripts/clock_report.tcl``). The 1.4 ECO top changes no clock net, and its figures are the same within 1 ps (run r43). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
+Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel's flops and SRAM clock pins, partition included, with 5% OCV (run r48, the 1.5 layout, measured by ``scripts/clock_report.tcl``). The limit is 4.6 ns at the slow corner, with the four channels within 0.3 ns of each other and each channel within 0.6 ns. The figures move with every new route of the top, so take them from ``insertion_delays.txt`` of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -128,19 +128,19 @@ Each figure is the ``ch_clkK`` insertion delay from the block pin to the channel
      - Fast min / mean / max (ns)
    * - 0
      - ``ch_clk0``
-     - 2.370 / 2.576 / 2.878
-     - 1.042 / 1.146 / 1.342
+     - 2.370 / 2.584 / 2.878
+     - 1.042 / 1.150 / 1.342
    * - 1
      - ``ch_clk1``
-     - 2.389 / 2.590 / 2.897
-     - 1.052 / 1.156 / 1.352
+     - 2.389 / 2.588 / 2.897
+     - 1.052 / 1.153 / 1.352
    * - 2
      - ``ch_clk2``
-     - 2.391 / 2.593 / 2.899
-     - 1.053 / 1.155 / 1.353
+     - 2.391 / 2.606 / 2.899
+     - 1.053 / 1.160 / 1.353
    * - 3
      - ``ch_clk3``
-     - 2.386 / 2.592 / 2.894
+     - 2.386 / 2.591 / 2.894
      - 1.050 / 1.153 / 1.350
 
 ADC stop handshake
@@ -198,14 +198,14 @@ The block has 10 scan chains, each in one clock domain.
      - ``disp_clk``
      - Stream arbiter and the read side of every tile FIFO
 
-Chains ``0`` to ``7`` hold 1,547 or 1,548 flops (176 or 177 of them in the top), chain 8 holds 736 and chain 9 holds 157 (run r27, ``tests/scan_shift.sh``). The twelve flops of ``STATUS`` bit 5 (``armed[K]`` and its synchronizer into ``apb_clk``), which release 1.1 added by ECO off the chains, are ordinary scan flops from release 1.2: ``armed[K]`` is on chain ``2K`` or ``2K+1`` with channel K's flops, and its synchronizer is on chain 8. The spare cells are on no chain (:doc:`plan`, Floorplan). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+Chains ``0`` to ``7`` hold 1,547 or 1,548 flops (176 or 177 of them in the top), chain 8 holds 737 and chain 9 holds 161 (run r48, ``tests/scan_shift.sh``). The twelve flops of ``STATUS`` bit 5 (``armed[K]`` and its synchronizer into ``apb_clk``), which release 1.1 added by ECO off the chains, are ordinary scan flops from release 1.2: ``armed[K]`` is on chain ``2K`` or ``2K+1`` with channel K's flops, and its synchronizer is on chain 8. The spare cells are on no chain (:doc:`plan`, Floorplan). Shift at 25 MHz, on every clock pin, with ``scan_en`` and ``test_mode`` at 1. Capture with ``test_mode`` at 1 and ``scan_en`` at 0. While ``test_mode`` is 1, every clock gate passes its clock and every reset synchronizer passes its pin straight through, so each domain enters and leaves reset with its pin. Hold ``apb_rst_n`` and ``disp_rst_n`` high while you shift. ``scan_en`` and ``test_mode`` must be 0 in functional use.
 
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). The 1.3 top measured 0.51% (run r38), as does the 1.4 ECO top (run r43). That leaves the rest of the 3% for the chip's grid up to the block's straps.
+The block's supply pins are horizontal TopMetal2 straps across the whole block, one set for VDD and one for VSS. Connect the chip's grid to them. The static IR-drop limit of 3% per rail is shared between the levels. A partition may use 2.0%, measured from its TopMetal1 pins, and the top 1.0%, measured from its TopMetal2 pins to each partition's pins. Release 1.0 measured 0.16% in the partition and 0.58% in the top, 0.74% together (run r15). The 1.2 top, with the band's grid rebuilt at the same pitch and layers for its new height, measured 0.50% on VDD and 0.11% on VSS, and the partition 0.09% on VDD and 0.16% on VSS, 0.58% and 0.27% together (run r30). The 1.3 top measured 0.51% (run r38), as does the 1.4 ECO top (run r43), and the 1.5 top 0.49% (run r48). That leaves the rest of the 3% for the chip's grid up to the block's straps.
 
-The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) 158.7 mW in release 1.2 (run r30) and 153.3 mW in releases 1.3 and 1.4 (runs r38 and r43), from the sign-off power analysis. The 1.3 testbench's workload gives each partition 32.7 mW (33.9 mW with the 1.2 bench), and the top's own logic and clock trees take the rest.
+The workload run of the testbench (four channels acquiring at 940 MS/s each, three sweeps a tile) gives 160 mW for the whole block at the typical corner in release 1.0 (run r15) 158.7 mW in release 1.2 (run r30) 153.3 mW in releases 1.3 and 1.4 (runs r38 and r43) and 153.0 mW in release 1.5 (run r48), from the sign-off power analysis. The 1.3 testbench's workload gives each partition 32.7 mW (33.9 mW with the 1.2 bench), and the top's own logic and clock trees take the rest.
 
 Abstract
 --------
@@ -223,6 +223,13 @@ Abstract
      - Metal1 to TopMetal2 across the whole block; the partitions use Metal1 to Metal5 with a TopMetal1 grid inside
    * - Keep-outs
      - The obstructions cover the outline on every layer from Metal1 to TopMetal2, apart from the pins, so no chip-level wire may cross the block
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the ports, the pins and their places, the registers, the packets, the partition and the outline of release 1.4. ``TRIG_OUT`` bit 3 is part of the RTL, and its flop is an ordinary scan flop on chain 8, so patterns need no mask for it. A system reset while ``axis_tready`` is held low closes the channel's open packet with an all-zero cut beat once the stream takes beats again, as :doc:`interface` specifies. Release 1.4 could leave that packet open, so that the channel's next packet ran on inside it. The stream arbiter's four new flops are on chain 9.
+
+The top is laid out afresh, so the insertion delays, the scan chains' lengths and the spare cells' places are those of run r48, and all 100 spare cells are free. The SDC files of the hand-off are plain SDC, written from the routed database with every reference pin named (Hand-off views).
 
 Release 1.4
 -----------

@@ -54,3 +54,7 @@ r41,8134642,acq_top,1.4 ECO: 1.3 extraction read and edit list derived from the 
 r42,8134642,acq_top,1.4 ECO: scratch-session routing attempts with every other net held,,,,,,,eight attempts: tapped nets rewritten; Via1 cut rules at taps; branches skipped with a first wire; mux2_1 output unreachable; port taps (port_buffers; hold -0.022; antenna 230); Metal4 jump antenna 374; far-side taps; patches not held (short _08163_/net7655)
 r43,8134642,acq_top-eco,1.4 ECO top: signoff --record,1.389,0.000,0.039,0,0,325536,SIGNOFF PASS acq_top-eco (32); frozen 13/13; 0 cells added removed moved resized; 56 nets rerouted all listed; APB groups >= 1.389; prdata[3] +1.688; own checks and ECO cases pass; strict antenna 0 markers; ECO DEF 4a59c7c2
 r44,5bc057f,all,release 1.4: clean clone and make -j2 signoff SIGNOFF_FLAGS=--release,1.389,0.000,0.039,0,0,325536,SIGNOFF PASS acq_channel (31) acq_top (32) acq_top-eco (33) at the release bars; DEFs ebfdafb8 782b9f3e 4a59c7c2 as r38 and r43; own checks and ECO cases pass; 4997 s
+r45,b3d6998,acq_top,1.5 top from the 1.5 RTL with the 1.3 flow (stopped after detailed route),,,,0,,,synthesis 10428 cells; APB groups at placement 1.087/1.409/1.513/1.398/1.014 and at route extraction 0.425/0.693/0.704/0.530/0.343; decode gates shared between units placed in far channels; patch crashed in pin swap and rebuffer
+r46,b3d6998,acq_top,band group rules for shared gates (four placements),,,,,,,trial 4 (slave keeps fan-out and gather gates; channel-spanning gates wait for their other side): placement 2.050/3.069/3.286/2.918/1.728; trials 1-3 and hierarchical mapping worse
+r47,b3d6998,acq_top,1.5 top layout with the trial-4 groups; far-sink leaf buffers in bunches of 300 um,1.351,0.000,0.066,0,0,,first pass DEF 452c8aa2 failed one typical clock pin at 156.47 ps; second pass from the tree DEF 9192a602; patch resized 8 cells and routed 55 nets
+r48,b3d6998,both,1.5 record: make -j2 signoff SIGNOFF_FLAGS=--record,1.348,0.000,0.066,0,0,327588,SIGNOFF PASS acq_channel (30) and acq_top (31); own checks pass; APB groups at sign-off 1.359/2.348/2.445/2.340/1.348; hand-off SDC ports within 7.1 ps of the sign-off constraints; DEFs ebfdafb8 and 9192a602

@@ -16,31 +16,16 @@ acq_channel,timed_endpoints,13138
 acq_channel,wire_length_um,1.34186e+06
 acq_top,bench_channel_msps,940.1
 acq_top,bench_stop_ack_cycles,23
-acq_top,cell_area_um2,325536
+acq_top,cell_area_um2,327588
 acq_top,core_area_um2,8.65059e+06
 acq_top,die_area_um2,8.69751e+06
-acq_top,excepted_endpoints,7686
+acq_top,excepted_endpoints,7712
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.048257
+acq_top,hold_slack_ns,0.066359
 acq_top,max_delays_ns,8.51
 acq_top,period_ns,8.51
-acq_top,power_mw,153.272
-acq_top,setup_slack_ns,1.41192
-acq_top,synth_cells,11276
-acq_top,timed_endpoints,12904
-acq_top,wire_length_um,2.57324e+06
-acq_top-eco,bench_channel_msps,940.1
-acq_top-eco,bench_stop_ack_cycles,23
-acq_top-eco,cell_area_um2,325536
-acq_top-eco,core_area_um2,8.65059e+06
-acq_top-eco,die_area_um2,8.69751e+06
-acq_top-eco,excepted_endpoints,7688
-acq_top-eco,exceptions,16
-acq_top-eco,hold_slack_ns,0.038888
-acq_top-eco,max_delays_ns,8.51
-acq_top-eco,period_ns,8.51
-acq_top-eco,power_mw,153.274
-acq_top-eco,setup_slack_ns,1.38855
-acq_top-eco,synth_cells,11163
-acq_top-eco,timed_endpoints,12908
-acq_top-eco,wire_length_um,2.57738e+06
+acq_top,power_mw,152.993
+acq_top,setup_slack_ns,1.34801
+acq_top,synth_cells,11295
+acq_top,timed_endpoints,12934
+acq_top,wire_length_um,2.66699e+06

@@ -7,7 +7,7 @@ handoff=${HANDOFF_DIR:-$root/build/handoff}
 work=${WORK_DIR:-$root/build/checks/handoff_sdc}
 # The hand-off file names one reference pin for both corners, the register nearest the mean arrival at both,
 # while a session of one corner, as sign-off runs it, takes the register nearest that corner's own mean. The
-# two pins' arrivals differ by up to 6 ps on the top (run r47), against 2 to 3 ns for a budget read from the
+# two pins' arrivals differ by up to 7 ps on the top (run r48), against 2 to 3 ns for a budget read from the
 # clock pin.
 tolerance=${TOLERANCE:-0.010}
 

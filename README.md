@@ -6,11 +6,58 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ![Routed top](doc/images/acq_top_routed.png)
 
-*The routed 1.3 top (run r38): the four partitions in a row above the south strip, on the top's routing tracks, with the clock trunks in the 29.76 um channels between them, and the north band of 187.7 um that holds the top logic, each channel's group over its partition and the APB slave at the west end. The band's long nets are repeated wires.*
+*The routed 1.5 top (run r48): the four partitions in a row above the south strip, on the top's routing tracks, with the clock trunks in the 29.76 um channels between them, and the north band of 187.7 um that holds the top logic, each channel's group over its partition and the APB slave at the west end. The band's long nets are repeated wires.*
 
 ## Status
 
-The signed-off release is **release 1.4**: commit `5bc057f`, release run r44, SIGNOFF PASS for the partition `acq_channel` (31 checks), the 1.3 top `acq_top` that is the ECO's start (32 checks) and the ECO top `acq_top-eco` (33 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at every level and every own check passing. Release 1.4 adds `TRIG_OUT` bit 3 (`any`: the sweep starts of every channel on `trig_out_req`) to the 1.3 top by a metal-only ECO with its spare cells. `frozen` holds the ECO top's ports, base layers, placement, clock tree, pins, pin order and outline to the 1.3 top's and its six upper layers, Via4 to TopMetal2, so only Metal1 to Metal3, Via1 and Via2 change. The layouts repeat the recorded runs: partition DEF md5 `ebfdafb8...` (release 1.0's), 1.3 top `782b9f3e...` (run r38), ECO top `4a59c7c2...` (run r43). The hand-off is the ECO top with the 1.0 partition and the channels' insertion delays (`make handoff`). Releases 1.3 (commit `fecbeba`, run r39), 1.2 (commit `80951b5`, run r31) and 1.1 (commit `95403a9`, run r24) build from their own commits.
+Release 1.5 is the commit that adds this paragraph, signed off at both levels by the recorded run r48 (`make -j2 signoff SIGNOFF_FLAGS=--record` on commit `b3d6998`, whose design files that commit leaves unchanged): SIGNOFF PASS for the partition `acq_channel` (30 checks) and the top `acq_top` (31 checks), with every own check passing. The release run r49, a clean clone of this commit beside the locked files with an empty HOME and `make -j2 signoff SIGNOFF_FLAGS=--release`, is recorded in `runs/` once it ends. Release 1.5 builds `TRIG_OUT` bit 3 (`any`) into the RTL, where release 1.4 had it by a metal-only ECO, and mends the stream side so that a system reset while `axis_tready` is held low still closes the channel's open packet with an all-zero cut beat. The top is laid out afresh. The partition is release 1.0's (DEF md5 `ebfdafb8...`), the top's DEF md5 is `9192a602...` (run r47, repeated by r48). The hand-off (`make handoff`) is this top with that partition, and its SDC files read without the sign-off installation, with every port budget counted from the mean register arrival as the integration notes give it.
+
+### Release 1.5
+
+Every figure in this table comes from run r48 unless another run is named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| APB endpoint groups at placement: `prdata`, `apb_pready`, `apb_pslverr`, bridges, register units | at least +1.5 ns | +2.050, +3.069, +3.286, +2.918, +1.728 ns | r47 (placement of r46 trial 4), `scripts/apb_loop.tcl` |
+| APB endpoint groups at global routing | at least +1.0 ns | +1.303, +2.376, +2.564, +1.499, +1.234 ns | r47 |
+| APB endpoint groups at sign-off | at least +1.0 ns | +1.359, +2.348, +2.445, +2.340, +1.348 ns | r48, `make check-apb-loop` |
+| Every top path at sign-off (`signoff` goal on `setup_slack_ns`) | at least +0.5 ns | +1.348 ns (`apb_paddr[7]` to `g_channel[3].u_regs.trigger[1]`); `goals` passes | r48 |
+| Flat setup at top registers, `func` and `shift`, slow | at least +0.5 ns | +1.348 and +1.616 ns | r48, `scripts/flat_timing.tcl` |
+| Flat setup and hold across the hierarchy, both modes and corners | no negative slack | func: setup +0.602 ns (slow), hold +0.220 ns (slow) and +0.056 ns (fast); shift: setup +1.398 ns (slow) | r48 |
+| Recovery and removal, flat | no negative slack | recovery +2.392 ns (slow) and +6.067 ns (fast) in `func`, +1.398 and +5.703 ns in `shift`; removal +0.868 ns (slow) and +0.289 ns (fast) in `func` | r48 |
+| Top hold (`signoff`) | no negative slack | +0.066 ns (fast) | r48 |
+| Partition setup and hold | no negative slack | setup +0.131 ns (slow), hold +0.034 ns (fast) | r48 |
+| `ch_clk` insertion from the block pin | at most 4.6 ns | 2.899 ns at most (slow), 1.342 ns for `ch_clk0` (fast) | r48, `scripts/clock_report.tcl` |
+| Four channels' insertion match | within 0.3 ns | 0.022 ns (slow) | r48 |
+| `disp_clk` insertion | at most 2.7 ns | 1.655 ns (slow) | r48 |
+| Skew in any domain | at most 0.6 ns | `ch_clk0` to `ch_clk3` 0.508 each, `disp_clk` 0.296, `apb_clk` 0.413 ns (slow) | r48 |
+| Clock pin slew at the typical corner (`signoff` `clocks`) | at most 150 ps | every pin; 156.47 ps on one pin before the far-sink bunches (r47) | r48 |
+| Static IR drop, top | 1.0% | 0.49% | r48 |
+| Power, workload run, typical corner | no limit | 152.99 mW | r48 |
+| Outline | top at most 9,600,000 um2 (goal 8,700,000) | 8,697,508 um2, pins and die as 1.3 | r48 |
+| DRC, LVS, antennas at both levels | clean | clean (main rules at the top) | r48 |
+| Bench: every run, both levels, with the stall cases | every run passes | 12 of 12 at each level, on RTL and on the routed netlists (`gatesim`) | r48 |
+| Stall cases seen failing on the old arbiter | each case | `stall_header` and `stall_restart` fail on `tests/faults/cut_not_kept.patch` and pass on the RTL; `faults` passes | r48 |
+| Hand-off SDC read plainly, port slacks against the sign-off constraints | within 10 ps | every port of both levels, both modes and corners; largest difference 7.1 ps (top), 0.7 ps (partition); fails on clock-pin budgets | r48, `make handoff-check`, `make handoff-check-fault` |
+| Coverage | 90% of lines and branches | top lines 99.0%, branches 99.0%; partition lines and branches as 1.3 | r48 |
+| Mutants, default draw | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition passes | r48 |
+| Mutants, seeds 2 and 3, top | 85% of 30, 70% of 20 in control | seed 2: 26 of 30, 19 of 20; seed 3: **24** of 30, 19 of 20 | r48 (`signoff run --only mutants --seed N` on its build) |
+| Scan chains | every chain shifts | chains 0 to 7 of 1,547 and 1,548 flops, 8 of 737 (with `TRIG_OUT` bit 3), 9 of 161 (with the four owed-cut flops) | r48, `tests/scan_shift.sh` |
+| Sample rate, stop acknowledge, latency, restarts, clock stop, reset release, drop counter, `STATUS` bit 5 | as release 1.2 | 940.1 MS/s, 23 cycles, 6 cycles; every own check passes | r48 |
+
+### Open items of release 1.5
+
+- The locked testbench fails on the 1.5 RTL: its register check expects `TRIG_OUT` bit 3 to read 0 (release 1.3's register map), and it has no stall case. Both levels are signed off with the patched bench (`tb/patches/trig_out_any.patch` and `stall_reset.patch`, applied by the build), whose twelve runs pass on the RTL and the netlists.
+- The stall cases test channel 0 and min/max packets only: a tile cut behind a stalled stream (`axis_tuser` 2'b11) is not tested, nor the time at which the cut beat comes. The bench notes an owed cut 40 ns after `apb_rst_n` falls, which holds with `disp_clk` at its rated frequency (run r48).
+- The patch stage can't add a buffer: its session reads the routed database without global routes, and the resizer's rebuffer then stops with signal 11 (`makeBufferedNetGroute`, run r45). Pin swaps are left out for the same kind of crash. The 1.5 top needed neither, since the band groups give the APB loop its margin before routing (runs r46 and r47).
+- Mapping the APB slave and the register units apart (`read_slang --keep-hierarchy`) was tried and dropped (run r46, trial 2); the top is mapped flat, and the band group rule keeps the shared gates of the request decode and read return at the APB slave.
+- The kit's extra DRC sets were not run on the 1.5 top's GDS, and the strict antenna check (`make check-antenna-top`) was started on it after run r48; both are outside `make signoff`.
+- The top's mutant draw with seed 3 catches 24 of 30 on the 1.5 RTL and bench, under the bar of 26, with the same survivors as on the 1.3 and 1.4 RTL (#0, #10, #12, #13, #23, #27 and control #97, run r37); none is in the arbiter or `TRIG_OUT` logic. Seed 2 catches 26 of 30 and the default draw 29 of 30.
+- Carried from 1.3: the incremental router moves about 40 untouched nets in the patch stage (39 in run r47, listed and checked); the trunk wiring rule stays because the alignment's estimates credit it; the resizer counts antenna diodes as fanout in the flow's own reports; the bench's CPU time note.
+
+## Earlier releases
+
+Release 1.4 is commit `5bc057f`, release run r44: SIGNOFF PASS for the partition (31 checks), the 1.3 top that was the ECO's start (32) and the ECO top `acq_top-eco` (33) at the release bars. It added `TRIG_OUT` bit 3 to the routed 1.3 top by a metal-only ECO with 15 of its spare cells, changing only Metal1 to Metal3, Via1 and Via2 (DEF md5 `4a59c7c2...`, run r43). Its scripts run at commit `094d708`.
 
 ![ECO region](doc/images/acq_top_eco_region.png)
 
@@ -49,8 +96,6 @@ The ECO uses 15 spares: 11 of the APB group (`spare_regs_*`) and 4 of the `ch0` 
 - The kit's extra DRC sets (862 rules, no marker, 1,989 s, density not checked) and the strict antenna check (no marker) ran once on run r43's GDS of the ECO top, outside `make signoff`.
 - The delay that each tap adds was read from the slack lists before and after the ECO, not tap by tap before the edit list was fixed (run r41).
 - Carried from 1.3: the incremental router moves about 50 untouched nets in the 1.3 patch stage (listed and checked); the trunk wiring rule stays because the alignment's estimates credit it; the resizer counts antenna diodes as fanout in the flow's own reports; the bench's CPU time note.
-
-## Earlier releases
 
 Release 1.3 is commit `fecbeba`, release run r39: SIGNOFF PASS for `acq_channel` (31 checks) and `acq_top` (32 checks) at the release bars. It gives the top's APB paths a designed setup margin (repeated wires on the band's long nets) and a patch stage that routes only what it changes. The layouts are run r38's: partition DEF md5 `ebfdafb8...` (release 1.0's), top DEF md5 `782b9f3e...`. Releases 1.2 (commit `80951b5`, run r31) and 1.1 (commit `95403a9`, run r24) build from their own commits.
 
