@@ -55,4 +55,4 @@ Hand-off SDC
      - 0.0071
      - 0.0042
 
-The top's differences come from the reference pin: the file names the register nearest the mean arrival at both corners, while a session of one corner takes the one nearest its own corner's mean. With the APB budgets read from the clock pin instead (``make handoff-check-fault``), 71 of the top's 452 ports differ in every mode and corner, by up to 1.2 ns of setup and 1.1 ns of hold. The worst port slacks of the plain sessions, +1.351 ns setup (``apb_paddr[7]``, slow) and +0.069 ns hold (``smp1_data[2]``, fast), lie within 3 ps of ``signoff``'s top figures of +1.348 and +0.066 ns.
+The top's differences come from the reference pin: the file names the register nearest the mean arrival at both corners, while a session of one corner takes the one nearest its own corner's mean. With the APB budgets read from the clock pin instead (``make handoff-check-fault``), 71 of the top's 452 ports differ in every mode and corner, by up to 2.713 ns of setup and 2.455 ns of hold at the slow corner and 1.223 and 1.106 ns at the fast corner. The worst port slacks of the plain sessions, +1.351 ns setup (``apb_paddr[7]``, slow) and +0.069 ns hold (``smp1_data[2]``, fast), lie within 3 ps of ``signoff``'s top figures of +1.348 and +0.066 ns.

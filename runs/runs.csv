@@ -58,3 +58,4 @@ r45,b3d6998,acq_top,1.5 top from the 1.5 RTL with the 1.3 flow (stopped after de
 r46,b3d6998,acq_top,band group rules for shared gates (four placements),,,,,,,trial 4 (slave keeps fan-out and gather gates; channel-spanning gates wait for their other side): placement 2.050/3.069/3.286/2.918/1.728; trials 1-3 and hierarchical mapping worse
 r47,b3d6998,acq_top,1.5 top layout with the trial-4 groups; far-sink leaf buffers in bunches of 300 um,1.351,0.000,0.066,0,0,,first pass DEF 452c8aa2 failed one typical clock pin at 156.47 ps; second pass from the tree DEF 9192a602; patch resized 8 cells and routed 55 nets
 r48,b3d6998,both,1.5 record: make -j2 signoff SIGNOFF_FLAGS=--record,1.348,0.000,0.066,0,0,327588,SIGNOFF PASS acq_channel (30) and acq_top (31); own checks pass; APB groups at sign-off 1.359/2.348/2.445/2.340/1.348; hand-off SDC ports within 7.1 ps of the sign-off constraints; DEFs ebfdafb8 and 9192a602
+r49,31282ee,both,release 1.5: clean clone and make -j2 signoff SIGNOFF_FLAGS=--release,1.348,0.000,0.066,0,0,327588,SIGNOFF PASS acq_channel (31) and acq_top (32) at the release bars; DEFs ebfdafb8 and 9192a602 as r47; own checks pass; 3456 s; extra DRC 862 rules 0 markers and strict antenna 0 markers on the same GDS

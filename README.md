@@ -10,11 +10,11 @@ The block has two levels. The channel partition `acq_channel` (five SRAMs) is ha
 
 ## Status
 
-Release 1.5 is the commit that adds this paragraph, signed off at both levels by the recorded run r48 (`make -j2 signoff SIGNOFF_FLAGS=--record` on commit `b3d6998`, whose design files that commit leaves unchanged): SIGNOFF PASS for the partition `acq_channel` (30 checks) and the top `acq_top` (31 checks), with every own check passing. The release run r49, a clean clone of this commit beside the locked files with an empty HOME and `make -j2 signoff SIGNOFF_FLAGS=--release`, is recorded in `runs/` once it ends. Release 1.5 builds `TRIG_OUT` bit 3 (`any`) into the RTL, where release 1.4 had it by a metal-only ECO, and mends the stream side so that a system reset while `axis_tready` is held low still closes the channel's open packet with an all-zero cut beat. The top is laid out afresh. The partition is release 1.0's (DEF md5 `ebfdafb8...`), the top's DEF md5 is `9192a602...` (run r47, repeated by r48). The hand-off (`make handoff`) is this top with that partition, and its SDC files read without the sign-off installation, with every port budget counted from the mean register arrival as the integration notes give it.
+The signed-off release is **release 1.5**: commit `31282ee`, release run r49 (a clean clone beside the locked files, an empty HOME, `make -j2 signoff SIGNOFF_FLAGS=--release`, 3,456 s): SIGNOFF PASS for the partition `acq_channel` (31 checks) and the top `acq_top` (32 checks) at the release bars, with `lock`, `goals`, `faults` and `record` passing at both levels and every own check passing. Its figures were recorded by run r48 (`make -j2 signoff SIGNOFF_FLAGS=--record` on commit `b3d6998`, the same design files), which r49 repeats exactly. Release 1.5 builds `TRIG_OUT` bit 3 (`any`) into the RTL, where release 1.4 had it by a metal-only ECO, and mends the stream side so that a system reset while `axis_tready` is held low still closes the channel's open packet with an all-zero cut beat. The top is laid out afresh. The partition is release 1.0's (DEF md5 `ebfdafb8...`), the top's DEF md5 is `9192a602...` (run r47, repeated by r48 and r49). The hand-off (`make handoff`) is this top with that partition, and its SDC files read without the sign-off installation, with every port budget counted from the mean register arrival as the integration notes give it.
 
 ### Release 1.5
 
-Every figure in this table comes from run r48 unless another run is named.
+Every figure in this table comes from run r48, which the release run r49 repeats exactly, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,10 +35,10 @@ Every figure in this table comes from run r48 unless another run is named.
 | Static IR drop, top | 1.0% | 0.49% | r48 |
 | Power, workload run, typical corner | no limit | 152.99 mW | r48 |
 | Outline | top at most 9,600,000 um2 (goal 8,700,000) | 8,697,508 um2, pins and die as 1.3 | r48 |
-| DRC, LVS, antennas at both levels | clean | clean (main rules at the top) | r48 |
+| DRC, LVS, antennas at both levels | clean | clean (main rules at the top at the release); every extra DRC set (862 rules) and the strict antenna check clean on the same GDS | r49, r48 |
 | Bench: every run, both levels, with the stall cases | every run passes | 12 of 12 at each level, on RTL and on the routed netlists (`gatesim`) | r48 |
 | Stall cases seen failing on the old arbiter | each case | `stall_header` and `stall_restart` fail on `tests/faults/cut_not_kept.patch` and pass on the RTL; `faults` passes | r48 |
-| Hand-off SDC read plainly, port slacks against the sign-off constraints | within 10 ps | every port of both levels, both modes and corners; largest difference 7.1 ps (top), 0.7 ps (partition); fails on clock-pin budgets | r48, `make handoff-check`, `make handoff-check-fault` |
+| Hand-off SDC read plainly, port slacks against the sign-off constraints | within 10 ps | every port of both levels, both modes and corners; largest difference 7.1 ps (top), 0.7 ps (partition); fails on clock-pin budgets (71 ports, up to 2.7 ns) | r48, `make handoff-check`, `make handoff-check-fault` |
 | Coverage | 90% of lines and branches | top lines 99.0%, branches 99.0%; partition lines and branches as 1.3 | r48 |
 | Mutants, default draw | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition passes | r48 |
 | Mutants, seeds 2 and 3, top | 85% of 30, 70% of 20 in control | seed 2: 26 of 30, 19 of 20; seed 3: **24** of 30, 19 of 20 | r48 (`signoff run --only mutants --seed N` on its build) |
@@ -51,7 +51,7 @@ Every figure in this table comes from run r48 unless another run is named.
 - The stall cases test channel 0 and min/max packets only: a tile cut behind a stalled stream (`axis_tuser` 2'b11) is not tested, nor the time at which the cut beat comes. The bench notes an owed cut 40 ns after `apb_rst_n` falls, which holds with `disp_clk` at its rated frequency (run r48).
 - The patch stage can't add a buffer: its session reads the routed database without global routes, and the resizer's rebuffer then stops with signal 11 (`makeBufferedNetGroute`, run r45). Pin swaps are left out for the same kind of crash. The 1.5 top needed neither, since the band groups give the APB loop its margin before routing (runs r46 and r47).
 - Mapping the APB slave and the register units apart (`read_slang --keep-hierarchy`) was tried and dropped (run r46, trial 2); the top is mapped flat, and the band group rule keeps the shared gates of the request decode and read return at the APB slave.
-- The kit's extra DRC sets were not run on the 1.5 top's GDS, and the strict antenna check (`make check-antenna-top`) was started on it after run r48; both are outside `make signoff`.
+- The kit's extra DRC sets (862 rules, no marker, 1,999 s, density not checked) and the strict antenna check (no marker) ran once on the 1.5 top's GDS, outside `make signoff` (run r49's record).
 - The top's mutant draw with seed 3 catches 24 of 30 on the 1.5 RTL and bench, under the bar of 26, with the same survivors as on the 1.3 and 1.4 RTL (#0, #10, #12, #13, #23, #27 and control #97, run r37); none is in the arbiter or `TRIG_OUT` logic. Seed 2 catches 26 of 30 and the default draw 29 of 30.
 - Carried from 1.3: the incremental router moves about 40 untouched nets in the patch stage (39 in run r47, listed and checked); the trunk wiring rule stays because the alignment's estimates credit it; the resizer counts antenna diodes as fanout in the flow's own reports; the bench's CPU time note.
 
